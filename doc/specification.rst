@@ -1,0 +1,437 @@
+Placitas-XTC specification
+==========================
+
+Placitas-XTC integrates the detector samples of 64 electron beams and removes
+the crosstalk between neighboring beams with an adaptive banded unmixer. The
+chip carries four copies for its 256 beams. It is built in ASAP7 for core_clk
+at 1.125 GHz (888.9 ps).
+
+The block has two levels. Four copies of the hardened partition
+``xtc_partition`` stand along the south edge, one for each detector ADC group.
+The top, ``placitas_xtc``, holds the eight coefficient banks, the shared
+least-mean-squares (LMS) engine, frame control, the register port and the
+output stage. Ports and registers are given in the interface document
+(doc/interface.rst).
+
+Data flow
+---------
+
+Each ADC group delivers sixteen 12-bit samples per pix_clk (500 MHz), one for
+each of its beams. The partition captures them on the falling edge of pix_clk,
+subtracts a 12-bit dark offset for each beam and adds eight valid samples into
+a 16-bit signed pixel. A set of sixteen pixels is therefore complete every
+eight pix_clk cycles (16 ns). The set crosses into core_clk through a
+Gray-pointer FIFO of four sets.
+
+In core_clk the top starts a pass in all four partitions in the same cycle.
+A pass takes 16 cycles and makes one corrected pixel per cycle in each
+partition, beam 0 first. A set arrives every 18 cycles on average, which is
+89% occupancy, and the block makes four pixels per cycle, or 62.5 Mpixel/s per
+beam.
+
+Number formats
+~~~~~~~~~~~~~~
+
+============== ======= ==================================================
+Quantity       Bits    Format
+============== ======= ==================================================
+ADC sample     12      unsigned
+dark offset    12      unsigned
+difference     13      signed, sample minus offset
+pixel x        16      signed, sum of eight differences (never overflows)
+coefficient c  12      signed, 10 fraction bits (1024 is a gain of 1)
+output y       22      signed, 4 fraction bits, saturated
+error e        22      the output y of a blanked beam
+step shift s   6       0 to 40
+============== ======= ==================================================
+
+Integration
+~~~~~~~~~~~
+
+Samples with ``adc_valid`` low are ignored. ``adc_sof`` marks the first valid
+sample of a frame. The integrator counts valid samples modulo eight, and a
+sample with ``adc_sof`` high restarts the count, so it becomes the first sample
+of a new set. When the eighth sample of a set has been added, the set is
+written to the FIFO with its frame-start flag, which is set when the set's
+first sample carried ``adc_sof``. A set that was started without ``adc_sof``
+and is cut short by ``adc_sof`` is dropped.
+
+After its pix reset, and while the group is disabled, the integrator writes
+nothing. Once enabled and out of reset it waits for the next sample with
+``adc_sof`` and starts there. A set that finds the FIFO full is dropped; under
+the frame control below this does not happen while the group is included.
+
+Unmixer
+~~~~~~~
+
+With TAPS taps and H = (TAPS - 1) / 2 neighbors on each side, beam b of the
+block gives
+
+.. code-block:: text
+
+   y[b] = sat22( (sum over k = -H..H of c[b][k] * x[b+k] + 32) >>> 6 )
+
+The sum is formed exactly (30 bits at seven taps), the shift is arithmetic and
+sat22 clamps to the range -2^21 to 2^21 - 1. Beams below 0 and above 63 of the
+block, and the beams of a group that is not taking part in a pass, read as
+zero. The three pixels next to each partition edge come from the neighboring
+partition over the halo buses.
+
+TAPS is a package parameter, planned at 7 and accepted from 5 to 9. It sets
+the multipliers, the row width and the LMS slices and leaves the throughput
+unchanged.
+
+Coefficient rows
+~~~~~~~~~~~~~~~~
+
+A bank has 256 rows of 128 bits. The row address is {zone[3:0], beam[3:0]},
+with the beam counted inside the partition. Tap t (0 to TAPS-1) stands for
+the neighbor k = t - H, so tap H is the center tap, which is the beam's gain.
+Tap t occupies bits 13t+11 to 13t, and bit 13t+12 is its even parity bit (the
+13 bits together have an even number of ones). Bits 127 to 13*TAPS are zero
+when written and ignored when read.
+
+A live pass checks the parity of every coefficient that it reads. Each row
+with a parity error adds one to the PARITY_ERRORS counter. The coefficient is
+still used as read.
+
+Banks and their states
+----------------------
+
+Each partition owns a pair of banks, A and B. One is active and the other is
+the shadow. The active bank is read by the unmixer, one row per beam of a
+pass. The shadow bank serves the LMS updates, the register port and the copy.
+The roles of all four pairs swap together. A state records how the shadow
+relates to the active bank:
+
+========= ============================= ============================ =================================
+State     Meaning                       At a frame-start pass        Otherwise
+========= ============================= ============================ =================================
+EQUAL     shadow equals active          no swap                      LMS update or register write:
+                                                                     NEWER
+NEWER     shadow has updates            swap unless LOAD_OPEN is     nothing
+                                        set; the state becomes OLDER
+OLDER     shadow is behind              no swap                      flyback copies active to shadow,
+                                                                     then EQUAL
+RESTORE   after core reset              no pass is started           copies active to shadow at once,
+                                                                     then EQUAL
+========= ============================= ============================ =================================
+
+Core reset leaves bank A active and the state RESTORE. The copy then runs in
+every cycle, without waiting for a flyback, and takes 258 cycles. Until it
+ends every arriving set is discarded and coefficient accesses from the
+register port are held; the groups then join again at a frame start. EQUAL is
+therefore entered only when the two banks of every pair hold the same rows.
+
+In OLDER an LMS update is dropped and counted in LMS_DROPPED, and a
+coefficient write from the register port is held without acknowledge until
+the copy has made the state EQUAL. It is then carried out and makes the state
+NEWER. Shadow reads from the register port are served in OLDER.
+
+While CTRL.LOAD_OPEN is set a frame start never swaps the banks, so that a
+host can load a whole set of coefficients and release it at once by clearing
+the bit. With calibration in every frame and LOAD_OPEN clear, coefficients
+are updated in every second frame.
+
+Flyback copy
+~~~~~~~~~~~~
+
+In OLDER the copy reads one row per cycle from every active bank and writes
+it to the same row of the shadow one cycle later. It runs while
+``seq_flyback`` is high, in cycles in which no pass reads the active bank and
+the register port uses neither bank. It is never abandoned. A flyback that
+ends first leaves the copy at the row it reached, and the copy resumes there
+at the next flyback. This is exact, because nothing writes the active bank
+and nothing writes the shadow in OLDER. STATUS.COPY_ROW shows the next row to
+be copied.
+
+The copy of 256 rows takes 258 cycles (229.3 ns). A copy completes in one
+flyback when ``seq_flyback`` is high for at least 258 cycles with no pass
+running and no register access to a bank. Passes of the frame's last sets
+that start during the flyback add 16 cycles each. The minimum flyback for a
+copy in one flyback is therefore 258 + 16 n cycles, where n is the number of
+sets still in flight when the flyback starts (two at most), or 290 cycles
+(257.8 ns) in the worst case.
+
+LMS update
+----------
+
+A set whose frame kind is blanked (1) or calibration (2) is a learning set
+when CTRL.LMS_EN is set. For each live pass of a learning set, each
+partition offers at most one update, for one of its blanked beams. A rotation
+pointer p (4 bits, 15 after core reset) selects the first beam in the order
+p+1, p+2, ..., p+16 (modulo 16) whose blank bit is set, and p becomes that
+beam. A set with no blanked beam in a partition gives no offer there and
+leaves p unchanged.
+
+An offer carries the beam's output y as the error e, the 2H neighbor pixels
+x[b+k] for k = -H..-1 and 1..H as the unmixer saw them, and the row address.
+For each neighbor tap the LMS engine forms
+
+.. code-block:: text
+
+   p  = e * x[b+k]                     38-bit signed product
+   q  = (p + r) >>> s                  r = D mod 2^s, the dither
+   c' = sat12(c - q)
+
+where s is STEP.SHIFT and D is the partition's dither generator. This is
+stochastic rounding, so steps smaller than one coefficient LSB still add up
+on average over many updates. The center tap is never changed by an update.
+The other coefficients of the row keep their stored bits, and every changed
+coefficient gets its parity bit again.
+
+Each partition has its own dither generator, a 41-bit shift register D with
+D = 1 after core reset. Each update that is written uses D as it stands and
+then advances it once:
+
+.. code-block:: text
+
+   D <= {D[39:0], D[40] ^ D[2]}        x^41 + x^3 + 1
+
+Each partition has a queue of two offers. An offer that finds its queue full,
+or that is taken from the queue in OLDER or RESTORE, is dropped and counted in
+LMS_DROPPED. The engine takes at most one offer every four cycles, in
+round-robin order over the partitions, and the lms_slice of that pair carries
+out the read-modify-write of the shadow row. A written update adds one to
+LMS_APPLIED and makes the state NEWER.
+
+The slice reads the row in one cycle, forms the new row in the next cycle and
+writes it in the cycle after. A second read-modify-write of the same row may
+read in the cycle after the first one's read, before the first write lands;
+the slice then takes the row from its own result register (same-row
+forward), so the result equals the two operations carried out in order.
+
+Frame control
+-------------
+
+frame_ctrl starts passes, discards sets and keeps the four groups in step.
+A group is *included* when it is enabled in CTRL.GROUP_EN, its pix domain is
+out of reset, and it has joined. A group leaves the included set at once when
+it is disabled or its pix reset is asserted, and its FIFO heads are then
+discarded as they arrive. Its window loads zeros in every pass, its stream
+stays idle, and its neighbors see zeros over the halo.
+
+Each cycle frame_ctrl looks at the heads of the FIFOs:
+
+- A pass is started when every included group has a head and their
+  frame-start flags agree, and at least 16 cycles have passed since the last
+  pass started. All included heads are popped in that cycle.
+- If the heads are frame starts, the pass is a frame-start pass. While such a
+  pass waits, no new slice operation starts, and the pass starts only when
+  the slice is idle (at most 7 cycles later). The bank swap, if any, applies
+  to this pass.
+- If every included group has a head and the frame-start flags disagree, or
+  one included group has had a head for 36 cycles while another has none,
+  one frame is lost. FRAMES_LOST counts it. Every included group that has a
+  head then discards sets up to its next frame start, and a group that had
+  no head leaves the included set.
+- A group that is enabled and out of reset but not included discards every
+  head that is not a frame start, and holds a frame-start head. It joins at
+  the first frame-start pass at which it holds a frame-start head. If it
+  holds a frame start while a pass of other sets starts, its head is
+  discarded.
+- When no group is included, the groups wait until every enabled group that
+  is out of reset holds a frame-start head, or until one has held it for 36
+  cycles, and those that hold one start a frame-start pass and join.
+- In RESTORE every head is discarded and no group is included.
+
+A group's head is looked at again only in the second cycle after it was
+popped, because the head flags show the pop one cycle late.
+
+The frame kind, zone and blank mask of a set are sampled when its pass is
+decided. ``seq_kind``, ``seq_zone`` and ``seq_blank`` are registered at every
+core_clk edge, and a pass that starts in cycle P uses the values that were at
+the pins in cycle P-2. A pass starts between 3 and 40 cycles after the
+pix_clk edge that completes the last of its sets. The scan sequencer must
+therefore hold these inputs from the pix_clk edge that completes a set until
+40 core_clk cycles later; the imaging system holds zone and kind for a whole
+frame. ``seq_flyback`` is registered too and acts two cycles after the pins.
+
+Pipeline and latency
+--------------------
+
+Cycles are core_clk cycles, numbered from the cycle P in which the top starts
+a pass (set_start high at the partition).
+
+====== ===========================================================
+Cycle  Event
+====== ===========================================================
+P      row read of beam 0 issued to the active banks
+P+1    popped set in the set register; halo outputs valid
+P+2    window holds beams -H..H around beam 0; row of beam 0 held
+P+2+b  operands of beam b in the multiplier input registers
+P+7+b  pixel of beam b at the pixel pins (pixelG_data, pixelG_valid)
+====== ===========================================================
+
+The unmixer has four register stages after its operand registers, the
+partition's output register is the last of them, and pixel_out registers the
+streams once more at the top. The offer of a beam leaves the partition two
+cycles after its pixel.
+
+Clocks, resets and modes
+------------------------
+
+========== ======== ================================= ===============
+Clock      Period   Source                            Uncertainty
+                                                      setup / hold
+========== ======== ================================= ===============
+core_clk   888.9 ps chip clock generator, north edge  27 / 8 ps
+pix_clkG   2 ns     detector receiver, south edge     60 / 8 ps
+reg_clk    10 ns    control fabric, north edge        300 / 8 ps
+========== ======== ================================= ===============
+
+All clocks are asynchronous to each other. The four pix_clk sources run at the
+same average frequency. The modes are ``func`` and ``shift``; in ``shift``
+every clock pin runs at 100 MHz and scan_en is 1.
+
+Resets
+~~~~~~
+
+Each clock domain has an active-low reset pin: core_rst_n, reg_rst_n and
+pix_rst0_n to pix_rst3_n. Every register is reset synchronously from a
+two-stage reset synchronizer, so the clock of a domain must run while its
+reset is low. The top synchronizes core_rst_n once and sends the result,
+registered, to the four partitions, so all core logic leaves reset in the
+same cycle. Each partition synchronizes its own pix reset.
+
+============= ======== =========================================================
+Reset         Minimum  A reset of this domain alone
+============= ======== =========================================================
+core_rst_n    40 ns    Clears frame control, the register file (groups
+                       disabled), the LMS engine, the slices, the FIFO read
+                       sides, the windows and the pixel streams. Bank A becomes
+                       active and the state RESTORE. Empties every FIFO on both
+                       sides. The register port holds requests until it ends.
+reg_rst_n     40 ns    Clears the register port on both sides of its crossing.
+                       An access in progress in core_clk finishes, and its
+                       acknowledge is not given.
+pix_rstG_n    40 ns    Clears group G's capture, integrator and dark offsets,
+                       empties its FIFO on both sides and removes it from the
+                       included set. The other groups go on unchanged. The
+                       group joins again at a frame start.
+============= ======== =========================================================
+
+40 ns is four reg_clk cycles, 20 pix_clk cycles and 45 core_clk cycles. It
+covers the two synchronizer stages of every domain that a reset must reach
+(core reset into pix_clk and reg_clk, pix reset into core_clk) with a full
+cycle to spare in the slowest of them. No port accepts a transfer while the
+logic behind it is in reset: the register port gives no acknowledge while
+core_clk logic is in reset, a dark-offset access waits while its group's pix
+domain is in reset, and a coefficient access waits while the state is RESTORE.
+
+Crossings
+~~~~~~~~~
+
+============================ ====================================================
+Crossing                     Scheme
+============================ ====================================================
+set FIFO, pix to core        Gray pointers through two-stage synchronizers; set
+                             words read only below the synchronized write pointer
+dark offsets, core to pix    held request and data, request level synchronized,
+                             acknowledge level synchronized back; read data held
+register port, reg to core   request level synchronized, address and data held
+register port, core to reg   acknowledge level synchronized, read data held
+group enable, core to pix    level synchronizer
+pix reset, pix to core       level synchronizer (sts_pix_up)
+core reset into pix, reg     reset synchronizers
+============================ ====================================================
+
+Scan
+~~~~
+
+Every flip-flop is on a scan chain. A partition has four chains: the rising
+and the falling pix_clk registers each on their own, and two for core_clk.
+The top adds two core_clk chains and one reg_clk chain, for 19 chains in all.
+scan_in and scan_out are declared in the RTL, with the outputs tied low until
+the chains are stitched after placement. No chain ends on the first stage of a
+synchronizer.
+
+Units
+-----
+
+========== ============== =======================================================
+Level      Unit           Function
+========== ============== =======================================================
+partition  adc_capture    registers adc_data, adc_valid, adc_sof on the falling
+                          edge of pix_clk
+partition  dark_subtract  sample minus dark offset, 13-bit signed
+partition  integrator     sums eight valid samples per beam, restarts on adc_sof
+partition  set_fifo       Gray-pointer FIFO of four 257-bit sets
+partition  window         set register, halo and the 2H+16 pixel shift register
+partition  unmixer        TAPS multipliers of 16 x 12 bits, adder tree, rounding
+                          and saturation
+partition  update_offer   rotation pointer and the offer of one blanked beam
+partition  part_config    dark offsets and enable, crossed into pix_clk
+top        reg_port       request/acknowledge port in reg_clk, crossed to core_clk
+top        reg_file       control, status, counters, indirect access to offsets
+                          and banks
+top        frame_ctrl     starts passes, checks frame starts, swaps banks, runs the
+                          copy
+top        bank_ctrl x4   address, write data and row mux of one bank pair
+top        lms_engine     offer queues, step products, dither, issue
+top        lms_slice x4   read-modify-write of one pair: add, saturate, same-row
+                          forward, parity
+top        seq_input      registers the scan sequencer inputs
+top        pixel_out      output registers of the four pixel streams
+========== ============== =======================================================
+
+Wrappers hold every SRAM (coef_bank), synchronizer (sync_cell) and reset
+synchronizer (reset_sync). The design has no clock gates.
+
+Floorplan
+---------
+
+The outline is about 1.6 times as wide as tall. The four partitions stand in
+a row along the south edge, group 0 at the west, with plain channels of at
+most 12 um between them. Each partition is sized to 58% utilization. Every
+wide interface shares the south edge in the order that the detector receiver
+and the image assembler use: group 0, group 1, the pixel outputs, group 2,
+the sequencer inputs, group 3. core_clk, reg_clk, the resets, the register
+port and scan enter from the north.
+
+Inside a partition the data run north. The ADC pins and the falling-edge
+capture registers sit at the south edge, then dark subtraction and the
+integrator, then the FIFO. The unmixer and its row registers sit along the
+north edge under the row pins, so that the macro read crosses the boundary
+over a short distance. Halo pins sit on the east and west edges level with
+the window.
+
+Each pair of banks stands directly north of its partition, mirrored so that
+the pins face a channel of about 14 um between them. The row mux, bank
+control and LMS slice are placed in that channel. A strip between the
+partitions and the banks carries the pixel outputs, the offers and the pass
+controls. Partitions route on M1 to M6 and bring their supply pins out on M6.
+The top routes on M1 to M7 and crosses the partitions only on M7.
+
+Sizes are derived from the measured cell area in doc/floorplan.rst.
+
+Timing budget
+-------------
+
+================================= ===========================================
+Path                              Budget at SS, 0.63 V, 100 C
+================================= ===========================================
+bank read to partition row        240 ps access with the 10% typical-view
+register                          derate, then the row mux and about 60 um
+LMS loop                          bank read, forward, subtract, saturate and
+                                  register in one cycle, within 40 um
+pixel output register to pin      360 ps output delay, about 90 um
+seq input pin to register         445 ps input delay, about 90 um
+ADC pin to falling-edge register  against the pin: data valid 0.90 to 2.10 ns
+                                  after the pin's rising edge, captured at
+                                  1.0 ns plus the capture insertion
+halo                              partition register to partition register
+                                  across one channel
+================================= ===========================================
+
+The ADC budget is taken against pix_clk at the pin. The falling-edge capture
+puts the sampling point inside the data window for a capture insertion from
+100 to 350 ps at SS, so the capture registers get at least 100 ps of
+insertion. Every other port budget counts from the mean clock arrival at the
+port's registers, so the registers of one interface stay within 30 ps of
+their mean.
+
+The skew schedule clocks the eight bank clock pins 100 ps early at SS (about
+53 ps at FF), because the macros need 50 ps of hold and the bank reads gain
+the same time. Further groups are added from placed timing, each at most
+150 ps, and each measured within 20 ps of plan at SS.
