@@ -61,4 +61,172 @@ module xtc_partition
   output logic [PART_CHAINS-1:0] scan_out
 );
 
+  localparam int DIFF_W = SAMPLE_W + 1;
+
+  logic                           pix_rst_sync_n;
+  logic                           core_rst_pix_n;
+  logic                           write_rst_stage_n;
+  logic                           write_rst_n;
+  logic                           read_rst_n;
+
+  logic [SAMPLE_W*BEAMS-1:0]      sample_data;
+  logic                           sample_valid;
+  logic                           sample_sof;
+  logic [SAMPLE_W*BEAMS-1:0]      offsets;
+  logic [DIFF_W*BEAMS-1:0]        diff_data;
+  logic                           diff_valid;
+  logic                           diff_sof;
+  logic                           enable_pix;
+  logic                           fifo_full;
+  logic                           set_write;
+  logic [SET_BITS-1:0]            set_data;
+  logic [PIXEL_W*BEAMS-1:0]       head_pixels;
+
+  logic [PIXEL_W*TAPS-1:0]        taps;
+  logic [2*HALO_BITS-1:0]         neighbors;
+  logic                           operand_valid;
+  logic [3:0]                     operand_beam;
+
+  // RESETS
+  reset_sync u_pix_reset (
+    .clk        (pix_clk),
+    .rst_pin_n  (pix_rst_n),
+    .rst_sync_n (pix_rst_sync_n)
+  );
+
+  reset_sync u_core_reset_pix (
+    .clk        (pix_clk),
+    .rst_pin_n  (core_rst_sync_n),
+    .rst_sync_n (core_rst_pix_n)
+  );
+
+  // The FIFO write side is reset two pix_clk cycles after the pix-up flag falls. The read side sees
+  // that flag through its synchronizer first and is already held in reset when the write pointer
+  // returns to zero.
+  always_ff @(posedge pix_clk) begin
+    write_rst_stage_n <= pix_rst_sync_n && core_rst_pix_n;
+    write_rst_n       <= write_rst_stage_n;
+  end
+
+  assign read_rst_n = core_rst_sync_n && sts_pix_up;
+
+  // PIX DOMAIN
+  adc_capture u_adc_capture (
+    .pix_clk      (pix_clk),
+    .adc_data     (adc_data),
+    .adc_valid    (adc_valid),
+    .adc_sof      (adc_sof),
+    .sample_data  (sample_data),
+    .sample_valid (sample_valid),
+    .sample_sof   (sample_sof)
+  );
+
+  dark_subtract u_dark_subtract (
+    .pix_clk      (pix_clk),
+    .pix_rst_n    (pix_rst_sync_n),
+    .sample_data  (sample_data),
+    .sample_valid (sample_valid),
+    .sample_sof   (sample_sof),
+    .offsets      (offsets),
+    .diff_data    (diff_data),
+    .diff_valid   (diff_valid),
+    .diff_sof     (diff_sof)
+  );
+
+  integrator u_integrator (
+    .pix_clk    (pix_clk),
+    .pix_rst_n  (write_rst_n),
+    .enable     (enable_pix),
+    .diff_data  (diff_data),
+    .diff_valid (diff_valid),
+    .diff_sof   (diff_sof),
+    .fifo_full  (fifo_full),
+    .set_write  (set_write),
+    .set_data   (set_data)
+  );
+
+  // CROSSINGS
+  set_fifo u_set_fifo (
+    .pix_clk     (pix_clk),
+    .write_rst_n (write_rst_n),
+    .set_write   (set_write),
+    .set_data    (set_data),
+    .fifo_full   (fifo_full),
+    .core_clk    (core_clk),
+    .read_rst_n  (read_rst_n),
+    .set_pop     (set_pop),
+    .set_ready   (set_ready),
+    .set_sof     (set_sof),
+    .head_pixels (head_pixels)
+  );
+
+  part_config u_part_config (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_sync_n),
+    .pcfg_enable (pcfg_enable),
+    .pcfg_start  (pcfg_start),
+    .pcfg_we     (pcfg_we),
+    .pcfg_beam   (pcfg_beam),
+    .pcfg_wdata  (pcfg_wdata),
+    .pcfg_done   (pcfg_done),
+    .pcfg_rdata  (pcfg_rdata),
+    .sts_pix_up  (sts_pix_up),
+    .pix_clk     (pix_clk),
+    .pix_rst_n   (pix_rst_sync_n),
+    .enable_pix  (enable_pix),
+    .offsets     (offsets)
+  );
+
+  // CORE DOMAIN
+  window u_window (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .set_start     (set_start),
+    .set_pop       (set_pop),
+    .head_pixels   (head_pixels),
+    .halo_w_in     (halo_w_in),
+    .halo_e_in     (halo_e_in),
+    .halo_w_out    (halo_w_out),
+    .halo_e_out    (halo_e_out),
+    .taps          (taps),
+    .operand_valid (operand_valid),
+    .operand_beam  (operand_beam)
+  );
+
+  unmixer u_unmixer (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .row_data      (row_data),
+    .taps          (taps),
+    .operand_valid (operand_valid),
+    .px_data       (px_data),
+    .px_valid      (px_valid),
+    .sts_parity    (sts_parity)
+  );
+
+  assign neighbors = {taps[PIXEL_W*TAPS-1 -: HALO_BITS], taps[HALO_BITS-1:0]};
+
+  update_offer u_update_offer (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .set_start     (set_start),
+    .set_pop       (set_pop),
+    .set_learn     (set_learn),
+    .set_zone      (set_zone),
+    .set_blank     (set_blank),
+    .neighbors     (neighbors),
+    .operand_valid (operand_valid),
+    .operand_beam  (operand_beam),
+    .px_data       (px_data),
+    .upd_valid     (upd_valid),
+    .upd_beam      (upd_beam),
+    .upd_zone      (upd_zone),
+    .upd_err       (upd_err),
+    .upd_x         (upd_x)
+  );
+
+  // SCAN
+  // Chains are stitched after placement.
+  assign scan_out = '0;
+
 endmodule

@@ -1,0 +1,124 @@
+// Dark offsets and group enable of one partition, crossed into pix_clk.
+module part_config
+  import xtc_pkg::*;
+(
+  // CORE SIDE
+  input  logic                       core_clk,
+  input  logic                       core_rst_n,
+  input  logic                       pcfg_enable,
+  input  logic                       pcfg_start,
+  input  logic                       pcfg_we,
+  input  logic [3:0]                 pcfg_beam,
+  input  logic [SAMPLE_W-1:0]        pcfg_wdata,
+  output logic                       pcfg_done,
+  output logic [SAMPLE_W-1:0]        pcfg_rdata,
+  output logic                       sts_pix_up,
+
+  // PIX SIDE
+  input  logic                       pix_clk,
+  input  logic                       pix_rst_n,        // pix reset alone
+  output logic                       enable_pix,
+  output logic [SAMPLE_W*BEAMS-1:0]  offsets
+);
+
+  logic                request;          // core_clk level
+  logic                request_pending;
+  logic                acknowledge_core;
+  logic                core_idle;
+  logic                request_pix;
+  logic                acknowledge;      // pix_clk level
+  logic [SAMPLE_W-1:0] read_hold;        // held while acknowledge is high
+  logic                pix_up;
+
+  // CORE HANDSHAKE
+  // A start that meets a handshake still returning to idle waits, because the acknowledge of the
+  // earlier access could otherwise be taken for its own.
+  assign core_idle = !request && !acknowledge_core;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request         <= 1'b0;
+      request_pending <= 1'b0;
+      pcfg_done       <= 1'b0;
+      pcfg_rdata      <= '0;
+    end else begin
+      pcfg_done <= 1'b0;
+      if ((pcfg_start || request_pending) && core_idle) begin
+        request         <= 1'b1;
+        request_pending <= 1'b0;
+      end else if (pcfg_start) begin
+        request_pending <= 1'b1;
+      end
+      if (request && acknowledge_core) begin
+        request    <= 1'b0;
+        pcfg_done  <= 1'b1;
+        pcfg_rdata <= read_hold;
+      end
+    end
+  end
+
+  sync_cell u_acknowledge_sync (
+    .clk (core_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_core)
+  );
+
+  // PIX HANDSHAKE
+  sync_cell u_request_sync (
+    .clk (pix_clk),
+    .d   (request),
+    .q   (request_pix)
+  );
+
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (request_pix && !acknowledge) begin
+      acknowledge <= 1'b1;
+    end else if (!request_pix && acknowledge) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // OFFSETS
+  // pcfg_we, pcfg_beam and pcfg_wdata are held by the core side until pcfg_done, so they are read here
+  // without synchronizers.
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst_n) begin
+      offsets <= '0;
+    end else if (request_pix && !acknowledge && pcfg_we) begin
+      offsets[SAMPLE_W*pcfg_beam +: SAMPLE_W] <= pcfg_wdata;
+    end
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (request_pix && !acknowledge) begin
+      read_hold <= pcfg_we ? pcfg_wdata : offsets[SAMPLE_W*pcfg_beam +: SAMPLE_W];
+    end
+  end
+
+  // ENABLE AND STATUS
+  sync_cell u_enable_sync (
+    .clk (pix_clk),
+    .d   (pcfg_enable),
+    .q   (enable_pix)
+  );
+
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst_n) begin
+      pix_up <= 1'b0;
+    end else begin
+      pix_up <= 1'b1;
+    end
+  end
+
+  sync_cell u_pix_up_sync (
+    .clk (core_clk),
+    .d   (pix_up),
+    .q   (sts_pix_up)
+  );
+
+  // CHECKS
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(pcfg_start && (request || request_pending)));
+
+endmodule
