@@ -235,8 +235,8 @@ Each cycle frame_ctrl looks at the heads of the FIFOs:
   cycles, and those that hold one start a frame-start pass and join.
 - In RESTORE every head is discarded and no group is included.
 
-A group's head is looked at again only in the second cycle after it was
-popped, because the head flags show the pop one cycle late.
+frame_ctrl does not look at a group's head in the cycle in which that head
+is popped, because the head flags show a pop one cycle late.
 
 The frame kind, zone and blank mask of a set are sampled when its pass is
 decided. ``seq_kind``, ``seq_zone`` and ``seq_blank`` are registered at every
@@ -288,9 +288,11 @@ Resets
 ~~~~~~
 
 Each clock domain has an active-low reset pin: core_rst_n, reg_rst_n and
-pix_rst0_n to pix_rst3_n. Every register is reset synchronously from a
+pix_rst0_n to pix_rst3_n. Registers are reset synchronously from a
 two-stage reset synchronizer, so the clock of a domain must run while its
-reset is low. The top synchronizes core_rst_n once and sends the result,
+reset is low. Registers that only carry qualified data have no reset (the
+falling-edge ADC capture registers among them, whose half-cycle path has no
+room for a reset gate). The top synchronizes core_rst_n once and sends the result,
 registered, to the four partitions, so all core logic leaves reset in the
 same cycle. Each partition synchronizes its own pix reset.
 

@@ -1,0 +1,55 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who saw only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second reading of the plan added cases C1 to C3.
+Each finding is below with its fix and the test or run that covers it. Bench
+runs are named by their ``+test=`` argument.
+
+========= ================================================= ========= ==================================================== =============================
+Finding   Failing case                                      Severity  Fix, or reason for none                              Covered by
+========= ================================================= ========= ==================================================== =============================
+R1        Host loads the shadow after reset and runs        serious   A coefficient write makes the state NEWER. In OLDER  bench ``regload``
+          imaging frames only: no update sets NEWER, so               it is held without acknowledge until the copy has
+          the unmixer keeps reading an unwritten bank. A              made the state EQUAL.
+          write in OLDER is overwritten by the copy.
+R2        The last set of a calibration frame arrives       serious   The copy is never abandoned. It runs in flyback      bench ``lms`` (short
+          about 12 cycles into the flyback, so the copy               cycles without a pass and resumes at the row it      flybacks)
+          starts and is abandoned at every flyback, and               reached. The specification states the minimum
+          the state stays OLDER.                                      flyback (290 cycles).
+R3        State NEWER, a slice read at t and a              serious   While a frame-start pass waits, no slice operation   bench ``swap``; RTL assertion
+          frame-start pop at t+2: the write lands in the              starts, and the pass starts only when the slice is   in frame_ctrl
+          bank that has just become the shadow.                       idle.
+R4        A group disabled with a set in its FIFO blocks    serious   Heads of a group that is not included are discarded  bench ``disable``
+          the copy, which waited for empty FIFOs.                     as they arrive. The copy does not wait for FIFOs.
+R5        A pix reset in mid-frame: the group rejoins at    serious   After its reset or enable the group waits for        bench ``resets``
+          once, 5 samples into a pixel, and its sets mix              adc_sof and joins at a frame-start pass.
+          two pixels.
+R6        One group loses adc_sof: the others hold frame    serious   On disagreeing frame-start flags, or a head missing  bench ``realign``
+          N's sets, overflow and pair frame N with N+1.               for 36 cycles, the included groups discard up to
+                                                                      their next frame start and the lost frame is
+                                                                      counted.
+R7        The ADC capture fails by 52 ps against the mean   serious   The ADC budget is taken against the pin; the capture sign-off timing of adc*
+          register arrival.                                           registers get at least 100 ps of insertion at SS.    ports; insertion script
+R8        60 ps of bank clock offset at SS is 33 ps at FF,  minor     The bank group is planned 100 ps early at SS.        hold at FF; offset and
+          short of the macros' 50 ps hold.                                                                                 hold-buffer scripts
+R9        25,000 cells in 76 x 84 um is under 50%           minor     The outline is derived from the measured area at     floorplan check
+          utilization.                                                58% (doc/floorplan.rst).
+R10       360 ps output delay against 595 ps of insertion.  none      Port budgets count from the mean clock arrival at    sign-off timing of pixel*
+                                                                      the port registers, so insertion cancels.            ports
+C1        A flat calibration field: one update rounds to    serious   Stochastic rounding. A dither from a 41-bit          bench ``dither``
+          1 at s = 26 and the tap overshoots to -977 in a             generator per partition is added below the LSB
+          frame; at s = 27 it rounds to 0 and never moves.            before the shift, and s reaches 40.
+C2        A frame start in the middle of a host load        serious   CTRL.LOAD_OPEN: while it is set a frame start never  bench ``regload``
+          swaps in a half-written bank.                               swaps the banks.
+C3        A core reset in OLDER leaves the state EQUAL      serious   Core reset enters RESTORE: active (bank A) is        bench ``core_reset``
+          while the banks differ; a later swap brings                 copied to the shadow at once, sets are discarded
+          rows of two generations live.                               and coefficient accesses held until it ends.
+========= ================================================= ========= ==================================================== =============================
+
+Also checked and found sound: occupancy of 16 in 18 cycles; LMS capacity of
+4.5 offers per set against 4; the integrator and unmixer widths (a sum within
+30 bits, saturation to 22 bits needed); the one-cycle LMS loop with parity;
+the seq input, register port and core reset paths; the pin count of the
+south edge; the split of the IR-drop budget.

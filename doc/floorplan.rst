@@ -1,0 +1,200 @@
+Partition floorplan
+===================
+
+The partition ``xtc_partition`` is hardened once and stands four times along
+the south edge of the top. It is a square block of about 65 um with its data
+running north: the ADC pins and the falling-edge capture registers at the
+south edge, dark subtraction, the integrators and the set FIFO above them,
+then the window, and the unmixer and the update offer along the north edge
+under the row pins. The halo buses leave on the west and east edges at the
+height of the window. The block routes on M1 to M6 and brings its supply out
+on M6 for the top to join from M7.
+
+All figures below come from run place-1, which is described at the end.
+
+Sizes
+-----
+
+We size the core from the synthesized netlist. Every flop is later replaced
+by its scan twin (DFFHQNx1 at 0.292 um2 becomes SDFHx1 at 0.365 um2), so the
+core is sized for the netlist after that swap, at 58% utilization and square.
+The core is then rounded up to whole sites and rows.
+
+======================================= =======================================
+Figure                                  Value
+======================================= =======================================
+Cells after synthesis                   13,234
+Flops                                   3,371, of which 194 on the falling edge
+Cell area after synthesis               2,037.6 um2
+Growth from the scan swap               245.8 um2
+Cell area with scan flops               2,283.4 um2
+Flop share of that area                 53.8%
+Utilization target                      58%
+Core                                    62.748 x 62.910 um, 3,947 um2
+Rows                                    233 rows of 1,162 sites
+Margin, core to die                     1.08 um (four rows, twenty sites)
+Die                                     64.908 x 65.070 um
+Taps and endcaps                        701 cells, 20.4 um2 (0.5 points)
+======================================= =======================================
+
+Taps stand every 25 um in each row, in alternate positions from row to row,
+with an endcap at both ends. The farthest cell is 25 um from a tap in its own
+row, inside the kit's 30 um.
+
+Pins
+----
+
+Every port is placed by name on the edge that the interface document gives
+for it. North and south pins are on M5, west and east pins on M4, at least
+two tracks (0.096 um) apart and 2 um clear of the corners.
+
+====== ========================================================== ====== =====================================
+Edge   Ports                                                      Count  Place
+====== ========================================================== ====== =====================================
+south  adc_data[191:0]                                            192    beam b in the b-th sixteenth of the
+                                                                         edge, beam 0 at the west
+south  pix_clk                                                    1      middle tenth of the edge
+south  pix_rst_n, adc_valid, adc_sof                              3      anywhere on the edge
+north  row_data[90:0]                                             91     middle 30% of the edge, under the
+                                                                         bank channel
+north  core_clk                                                   1      middle tenth of the edge
+north  core_rst_sync_n, set_*, px_*, upd_*, pcfg_*, sts_*,        219    anywhere on the edge
+       scan_en, scan_in[3:0], scan_out[3:0]
+west   halo_w_in[47:0], halo_w_out[47:0]                          96     55% to 85% of the die height
+east   halo_e_in[47:0], halo_e_out[47:0]                          96     55% to 85% of the die height
+====== ========================================================== ====== =====================================
+
+The 196 south pins take 4.06 um for each beam's twelve bits, and the 96 halo
+pins of one side take 19.5 um, an average pitch of 0.2 um. The clock pins sit
+in the middle of their edges so that each tree starts from the centre of the
+block.
+
+Power grid
+----------
+
+The IR-drop limit of 2.5% of each rail is shared as 1.0% inside the partition
+and 1.5% at the top. The grid runs from the cells' rails on M1 and M2 through
+stacked vias to M5 straps, and from there to M6 straps that are the block's
+supply pins. The M6 straps span the whole width, so every M7 strap of the top
+crosses each of them.
+
+===== ========== ========= ========== ============================================
+Layer Direction  Width     Pitch      Use
+===== ========== ========= ========== ============================================
+M1    horizontal 0.018 um  every row  cell rails
+M2    horizontal 0.018 um  every row  over the M1 rails
+M5    vertical   0.216 um  2.16 um    one VDD and one VSS strap per pitch, on M5
+                                      tracks (45 tracks)
+M6    horizontal 0.288 um  2.7 um     supply pins
+===== ========== ========= ========== ============================================
+
+The drop is set by the rails between M5 straps, so the M5 pitch was chosen on
+the placed netlist. Each row below is the same placement with another grid,
+at SS (0.63 V) with one input toggle in ten cycles, fed along the M6 straps.
+The partition draws 19.3 mW in that estimate.
+
+============================================ ============= =============
+M5 straps                                    Drop on VDD   Drop on VSS
+============================================ ============= =============
+0.12 um at 5.4 um, M6 at 5.4 um (platform)   1.75%         1.74%
+0.216 um at 2.7 um                           0.58%         0.67%
+0.216 um at 2.16 um (chosen)                 0.50%         0.53%
+0.216 um at 1.728 um                         0.41%         0.43%
+============================================ ============= =============
+
+The chosen grid keeps about half of the budget in hand for the workload's
+activity, which only sign-off applies. A trial global route of the placed
+block used 21% of M5 after the grid and had no overflow left.
+
+Scan
+----
+
+The flops are swapped for scan flops of the same edge and drive after the
+grid is built, with SE on scan_en, and the tie cells that held the scan
+outputs low are removed. After global placement the chains are stitched by
+location. The flops of one clock edge are ordered along a serpentine of
+horizontal bands, and that order is cut into equal chains where a clock edge
+has two. Each SI takes the previous flop's QN, so the chains invert.
+
+====== ================== ====== ==========================================
+Chain  Flops              Count  Order
+====== ================== ====== ==========================================
+0      pix_clk, rising    1,728  whole core
+1      pix_clk, falling   194    along the south edge
+2      core_clk, rising   724    first half of the core_clk order
+3      core_clk, rising   725    second half of the core_clk order
+====== ================== ====== ==========================================
+
+A chain never ends on the first stage of a synchronizer (``meta`` in
+``sync_cell``). Where the order would end on one, the last other flop is
+moved to the end. scan_en drives 4 buffers, which drive 110 leaf buffers of
+at most 32 SE pins each, every buffer placed at the centre of its loads.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 66%, and is
+followed by the scan chains, the scan enable tree, design repair and
+legalization. No region or placement guidance is used, because the placed
+flops already follow the data flow:
+
+=============== ====== ===================
+Module          Flops  Mean height (um)
+=============== ====== ===================
+adc_capture     194    1.7
+dark_subtract   210    13.7
+part_config     229    15.8
+integrator      262    20.8
+set_fifo        1,054  24.9
+window          616    30.0
+unmixer         401    48.9
+update_offer    399    60.2
+=============== ====== ===================
+
+Placed run
+----------
+
+Run place-1 is ``make place-partition`` on the netlist of 13,234 cells above.
+Timing is at SS with the scan flops, 5% OCV and the clock uncertainties of
+the functional constraints, with ideal clocks and wires estimated from the
+placement. The clock wires are estimated on M5 (set_wire_rc -clock), since
+the platform's default is a thin wire of about 51 ohm/um that would add
+insertion the tree on M5 does not have.
+
+=========================================== ===========================
+Figure                                      Value
+=========================================== ===========================
+Utilization, cells and taps over the core   60.0%
+Cells after repair, without taps             13,886
+Setup WNS / TNS at SS                       -44.5 ps / -4,196 ps
+Worst core_clk path                         +36.3 ps
+With 100 ps capture insertion               WNS 0, worst path +36.3 ps
+Hold                                        not analyzed yet
+Static drop, estimate                       0.50% VDD, 0.53% VSS
+Floorplan check                             passed
+=========================================== ===========================
+
+Every failing endpoint is one of the 194 falling-edge capture registers of
+the ADC inputs. Against the pin, their data arrive 920 ps after the rising
+edge and are captured at the falling edge at 1,000 ps, less 60 ps of
+uncertainty and 39 ps of setup, so with an ideal clock they miss by 21 ps
+with no logic on the path. The plan gives these registers at least 100 ps of
+insertion, and with that latency set for a report they pass. The worst two
+paths, adc_valid and adc_sof, miss by 44.5 ps, because the synchronous pix
+reset of ``adc_capture`` puts an AND gate (23.6 ps) between the pin and the
+register. Resetting the capture of valid and sof one stage later would give
+those 23 ps back.
+
+The worst core_clk path runs in ``unmixer`` from a row register through the
+multiplier into a product register (784 ps of the 820 ps allowed).
+
+Open items
+----------
+
+- Hold is judged only after the clock tree. The scan links from QN to SI are
+  short and will need hold buffers there.
+- The drop above is an estimate at SS. Sign-off measures it at the typical
+  corner with the workload's activity.
+- The abstract and timing view for the top are written from this placed
+  block, so their clock arrivals are those of ideal clocks until the block
+  is routed.
