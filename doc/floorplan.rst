@@ -2,7 +2,7 @@ Partition floorplan
 ===================
 
 The partition ``xtc_partition`` is hardened once and stands four times along
-the south edge of the top. It is a square block of about 65 um with its data
+the south edge of the top. It is a square block of about 66 um with its data
 running north: the ADC pins and the falling-edge capture registers at the
 south edge, dark subtraction, the integrators and the set FIFO above them,
 then the window, and the unmixer and the update offer along the north edge
@@ -23,29 +23,29 @@ The core is then rounded up to whole sites and rows.
 ======================================= =======================================
 Figure                                  Value
 ======================================= =======================================
-Cells after synthesis                   13,234
-Flops                                   3,371, of which 194 on the falling edge
-Cell area after synthesis               2,037.6 um2
-Growth from the scan swap               245.8 um2
-Cell area with scan flops               2,283.4 um2
-Flop share of that area                 53.8%
+Cells after synthesis                   13,472
+Flops                                   3,481, of which 194 on the falling edge
+Cell area after synthesis               2,091.6 um2
+Growth from the scan swap               253.8 um2
+Cell area with scan flops               2,345.4 um2
+Flop share of that area                 54.1%
 Utilization target                      58%
-Core                                    62.748 x 62.910 um, 3,947 um2
-Rows                                    233 rows of 1,162 sites
+Core                                    63.612 x 63.720 um, 4,053 um2
+Rows                                    236 rows of 1,178 sites
 Margin, core to die                     1.08 um (four rows, twenty sites)
-Die                                     64.908 x 65.070 um
-Taps and endcaps                        701 cells, 20.4 um2 (0.5 points)
+Die                                     65.772 x 65.880 um
+Taps and endcaps                        710 cells, 20.7 um2 (0.5 points)
 ======================================= =======================================
 
-Taps stand every 25 um in each row, in alternate positions from row to row,
-with an endcap at both ends. The farthest cell is 25 um from a tap in its own
-row, inside the kit's 30 um.
+Taps are set out from a distance of 25 um, staggered between neighbouring
+rows, with an endcap at both ends of every row. The farthest cell is 25 um
+from a tap in its own row, inside the kit's 30 um.
 
 Pins
 ----
 
-Every port is placed by name on the edge that the interface document gives
-for it. North and south pins are on M5, west and east pins on M4, at least
+Every port is placed by name on the edge given for it in the Placitas-XTC
+interface (Partition ports). North and south pins are on M5, west and east pins on M4, at least
 two tracks (0.096 um) apart and 2 um clear of the corners.
 
 ====== ========================================================== ====== =====================================
@@ -64,8 +64,8 @@ west   halo_w_in[47:0], halo_w_out[47:0]                          96     55% to 
 east   halo_e_in[47:0], halo_e_out[47:0]                          96     55% to 85% of the die height
 ====== ========================================================== ====== =====================================
 
-The 196 south pins take 4.06 um for each beam's twelve bits, and the 96 halo
-pins of one side take 19.5 um, an average pitch of 0.2 um. The clock pins sit
+The ADC pins take 4.11 um for each beam's twelve bits, and the 96 halo pins
+of one side take 19.8 um, an average pitch of 0.21 um. The clock pins sit
 in the middle of their edges so that each tree starts from the centre of the
 block.
 
@@ -83,28 +83,30 @@ Layer Direction  Width     Pitch      Use
 ===== ========== ========= ========== ============================================
 M1    horizontal 0.018 um  every row  cell rails
 M2    horizontal 0.018 um  every row  over the M1 rails
-M5    vertical   0.216 um  2.16 um    one VDD and one VSS strap per pitch, on M5
-                                      tracks (45 tracks)
+M5    vertical   0.216 um  1.728 um   one VDD and one VSS strap per pitch, on M5
+                                      tracks (36 tracks, 32 sites)
 M6    horizontal 0.288 um  2.7 um     supply pins
 ===== ========== ========= ========== ============================================
 
 The drop is set by the rails between M5 straps, so the M5 pitch was chosen on
 the placed netlist. Each row below is the same placement with another grid,
 at SS (0.63 V) with one input toggle in ten cycles, fed along the M6 straps.
-The partition draws 19.3 mW in that estimate.
+The partition draws 20.2 mW in that estimate.
 
 ============================================ ============= =============
 M5 straps                                    Drop on VDD   Drop on VSS
 ============================================ ============= =============
-0.12 um at 5.4 um, M6 at 5.4 um (platform)   1.75%         1.74%
-0.216 um at 2.7 um                           0.58%         0.67%
-0.216 um at 2.16 um (chosen)                 0.50%         0.53%
-0.216 um at 1.728 um                         0.41%         0.43%
+0.12 um at 5.4 um, M6 at 5.4 um (platform)   3.22%         3.29%
+0.216 um at 2.7 um                           1.05%         0.95%
+0.216 um at 2.16 um                          0.80%         0.73%
+0.216 um at 1.728 um (chosen)                0.63%         0.62%
 ============================================ ============= =============
 
-The chosen grid keeps about half of the budget in hand for the workload's
-activity, which only sign-off applies. A trial global route of the placed
-block used 21% of M5 after the grid and had no overflow left.
+The worst drop sits on a few cells of the unmixer's arithmetic, each drawing
+up to 49 uW in this estimate, while the mean drop is 0.02%. The chosen grid
+keeps over a third of the budget in hand for the workload's activity, which
+only sign-off applies. A trial global route of the placed block used 22% of
+M5 after the grid, 27% of all layers, and had no overflow left.
 
 Scan
 ----
@@ -121,8 +123,8 @@ Chain  Flops              Count  Order
 ====== ================== ====== ==========================================
 0      pix_clk, rising    1,728  whole core
 1      pix_clk, falling   194    along the south edge
-2      core_clk, rising   724    first half of the core_clk order
-3      core_clk, rising   725    second half of the core_clk order
+2      core_clk, rising   779    first half of the core_clk order
+3      core_clk, rising   780    second half of the core_clk order
 ====== ================== ====== ==========================================
 
 A chain never ends on the first stage of a synchronizer (``meta`` in
@@ -141,52 +143,50 @@ flops already follow the data flow:
 =============== ====== ===================
 Module          Flops  Mean height (um)
 =============== ====== ===================
-adc_capture     194    1.7
-dark_subtract   210    13.7
-part_config     229    15.8
-integrator      262    20.8
-set_fifo        1,054  24.9
+adc_capture     194    1.6
+dark_subtract   210    13.9
+part_config     229    16.3
+integrator      262    21.9
+set_fifo        1,054  25.1
 window          616    30.0
-unmixer         401    48.9
-update_offer    399    60.2
+unmixer         511    47.7
+update_offer    399    60.4
 =============== ====== ===================
 
 Placed run
 ----------
 
-Run place-1 is ``make place-partition`` on the netlist of 13,234 cells above.
+Run place-1 is ``make place-partition`` on the netlist of 13,472 cells above.
 Timing is at SS with the scan flops, 5% OCV and the clock uncertainties of
 the functional constraints, with ideal clocks and wires estimated from the
-placement. The clock wires are estimated on M5 (set_wire_rc -clock), since
-the platform's default is a thin wire of about 51 ohm/um that would add
-insertion the tree on M5 does not have.
+placement. Clock wires are estimated on M5 (set_wire_rc -clock) from this
+stage on. The platform's default is a thin wire of about 51 ohm/um against
+19 ohm/um on M5, and would add insertion that the tree, routed on M5 and
+above, does not have.
 
 =========================================== ===========================
 Figure                                      Value
 =========================================== ===========================
 Utilization, cells and taps over the core   60.0%
-Cells after repair, without taps             13,886
-Setup WNS / TNS at SS                       -44.5 ps / -4,196 ps
-Worst core_clk path                         +36.3 ps
-With 100 ps capture insertion               WNS 0, worst path +36.3 ps
+Cells after repair, without taps            14,202
+Setup WNS / TNS at SS                       -21.9 ps / -4,153 ps
+Worst core_clk path                         +43.2 ps
+With 100 ps capture insertion               WNS 0, worst path +43.2 ps
 Hold                                        not analyzed yet
-Static drop, estimate                       0.50% VDD, 0.53% VSS
+Static drop, estimate                       0.63% VDD, 0.62% VSS
 Floorplan check                             passed
 =========================================== ===========================
 
 Every failing endpoint is one of the 194 falling-edge capture registers of
 the ADC inputs. Against the pin, their data arrive 920 ps after the rising
 edge and are captured at the falling edge at 1,000 ps, less 60 ps of
-uncertainty and 39 ps of setup, so with an ideal clock they miss by 21 ps
-with no logic on the path. The plan gives these registers at least 100 ps of
-insertion, and with that latency set for a report they pass. The worst two
-paths, adc_valid and adc_sof, miss by 44.5 ps, because the synchronous pix
-reset of ``adc_capture`` puts an AND gate (23.6 ps) between the pin and the
-register. Resetting the capture of valid and sof one stage later would give
-those 23 ps back.
+uncertainty and 40 ps of setup, so with an ideal clock they miss by 22 ps
+although no gate stands between pin and register. The plan gives these
+registers at least 100 ps of insertion, and with that latency set for a
+report they pass.
 
-The worst core_clk path runs in ``unmixer`` from a row register through the
-multiplier into a product register (784 ps of the 820 ps allowed).
+The worst core_clk path runs in ``unmixer`` from a partial-product register
+through the adder tree into a sum register (767 ps of the 811 ps allowed).
 
 Open items
 ----------

@@ -1,0 +1,74 @@
+# LIBRARIES
+set DESIGN_NAME xtc_partition
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set VT_LIST {R L}
+set SC_LEF [lmap vt $VT_LIST {string cat $PLATFORM_DIR/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}]
+set LIB_FILES {}
+foreach vt $VT_LIST {
+  foreach group {AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz OA_%VT_SS_nldm_211120.lib.gz
+                 SEQ_%VT_SS_nldm_220123.lib SIMPLE_%VT_SS_nldm_211120.lib.gz} {
+    lappend LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_[string map [list %VT ${vt}VT] $group]
+  }
+}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set NUM_CORES 8
+
+# FLOORPLAN
+set CORE_UTILIZATION 58
+set CORE_ASPECT_RATIO 1.0
+set CORE_MARGIN 1.08                 ;# four rows, twenty sites
+set PLACE_SITE asap7sc7p5t
+set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE 25
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set IO_MIN_DISTANCE 2                ;# tracks
+set IO_CORNER_AVOIDANCE 2.0
+set HALO_PIN_BAND {0.55 0.85}        ;# share of the die height
+
+# PINS BY EDGE
+set PINS_CLOCK {pix_clk bottom core_clk top}  ;# middle of the edge
+set CLOCK_PIN_SPAN {0.45 0.55}       ;# share of the die width
+set PINS_SOUTH {pix_rst_n adc_valid adc_sof}
+set ADC_BUS adc_data                 ;# south, by beam
+set ADC_BEAMS 16
+set ADC_SAMPLE_BITS 12
+set PINS_NORTH {core_rst_sync_n set_* px_* upd_* pcfg_* sts_* scan_*}
+set PINS_ROW {row_data*}             ;# north, under the bank channel
+set ROW_PIN_SPAN {0.35 0.65}         ;# share of the die width
+set PINS_WEST {halo_w_*}
+set PINS_EAST {halo_e_*}
+
+# POWER GRID
+set PDN_PIN_LAYER M6
+set PDN_RAIL_WIDTH 0.018
+set PDN_M5_WIDTH 0.216
+set PDN_M5_PITCH 1.728
+set PDN_M6_WIDTH 0.288
+set PDN_M6_PITCH 2.7
+
+# SCAN
+set SCAN_CHAINS {
+  0 {pix_clk rise}
+  1 {pix_clk fall}
+  2 {core_clk rise}
+  3 {core_clk rise}
+}
+set SCAN_SWAP {DFFHQNx SDFHx DFFLQNx SDFLx}
+set SCAN_ENABLE scan_en
+set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 32
+set SYNC_FIRST_STAGE {(^|[./])meta($|[$\[])}
+
+# PLACEMENT
+set PLACE_DENSITY 0.66
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+set MIN_CLK_ROUTING_LAYER M4
+set ROUTING_LAYER_ADJUSTMENT 0.25
+
+# TIMING
+set CLOCK_WIRE_LAYER M5
+set CAPTURE_INSERTION 100            ;# ps at SS, least planned for the ADC capture
