@@ -1,0 +1,94 @@
+# UNCERTAINTY
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_clock_uncertainty -setup 300 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+set_clock_uncertainty -setup 60 [get_clocks pix_clk*]
+set_clock_uncertainty -hold 8 [get_clocks pix_clk*]
+
+# DRIVERS AND LOADS
+# Left out when timing views are written (timing_views set to 1), as at the partition
+if {![info exists ::timing_views] || !$::timing_views} {
+  source [file join [file dirname [info script]] placitas_xtc.drive.sdc]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The banks have a typical view only, so they take 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# ADC GROUPS, PIX_CLKG AT THE PIN
+# Data are valid 0.90 to 2.10 ns after the rising edge at the pin and are taken on the falling edge
+foreach group {0 1 2 3} {
+  set adc [get_ports [list adc${group}_data* adc${group}_valid adc${group}_sof]]
+  set_input_delay -clock pix_clk$group -max 900 $adc
+  set_input_delay -clock pix_clk$group -min 100 $adc
+}
+
+# SCAN SEQUENCER AND PIXEL STREAMS, CORE_CLK
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 445 [get_ports seq_*]
+set_input_delay {*}$outside -min 0 [get_ports seq_*]
+set_output_delay {*}$outside -max 360 [get_ports pixel*]
+set_output_delay {*}$outside -min 0 [get_ports pixel*]
+
+# REGISTER PORT, REG_CLK
+set outside [at_mean_arrival reg_clk]
+set_input_delay {*}$outside -max 4000 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$outside -max 4000 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# SCAN
+# Each chain end is timed against the clock of its flops, by the budget of the mode
+foreach {clock chains} {
+  pix_clk0 {0 1} pix_clk1 {4 5} pix_clk2 {8 9} pix_clk3 {12 13}
+  core_clk {2 3 6 7 10 11 14 15 16 17} reg_clk {18}
+} {
+  set outside [at_mean_arrival $clock]
+  set inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
+  set outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
+  set_input_delay {*}$outside -max $scan_budget $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max $scan_budget $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+# RESETS
+# core_rst_n is asynchronous: bounded to its synchronizer in core_clk by one core_clk period
+set_max_delay 888.9 -from [get_ports core_rst_n] -to [get_pins u_core_rst_sync.u_sync.meta*/D]
+# core_rst_n also enters reg_clk by a synchronizer of its own, bounded by one reg_clk period
+set_max_delay 10000 -from [get_ports core_rst_n] -to [get_pins u_reg_port.u_core_rst_reg.u_sync.meta*/D]
+# The release of core_rst_n has no hold relation to either clock
+set_false_path -hold -from [get_ports core_rst_n]
+
+# reg_rst_n is asynchronous: bounded to its synchronizer in reg_clk by one reg_clk period
+set_max_delay 10000 -from [get_ports reg_rst_n] -to [get_pins u_reg_rst_sync.u_sync.meta*/D]
+# reg_rst_n also enters core_clk by a synchronizer of its own, bounded by one core_clk period
+set_max_delay 888.9 -from [get_ports reg_rst_n] -to [get_pins u_reg_port.u_reg_rst_core.u_sync.meta*/D]
+# The release of reg_rst_n has no hold relation to either clock
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# pix_rstG_n is asynchronous and runs to the synchronizer inside partition G, which bounds the
+# other half of one pix_clk period
+set_max_delay 1000 -from [get_ports pix_rst*_n]
+# The release of pix_rstG_n has no hold relation to pix_clkG
+set_false_path -hold -from [get_ports pix_rst*_n]
+
+# CROSSINGS
+# reg_clk to core_clk: the request level and the held address and write data, which core_clk takes
+# two edges after the request reaches its synchronizer, so two core_clk periods
+set_max_delay -ignore_clock_latency 1777.8 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# No hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# core_clk to reg_clk: the acknowledge level and the held read data, which reg_clk takes two edges
+# after the acknowledge reaches its synchronizer, so two reg_clk periods
+set_max_delay -ignore_clock_latency 20000 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# No hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -1,0 +1,12 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name pix_clk -period 2000 [get_ports pix_clk]
+
+# MODE
+# Functional mode: the flops take their data inputs, never the scan inputs
+set_case_analysis 0 [get_ports scan_en]
+set scan_budget 300
+
+source [file join [file dirname [info script]] xtc_partition.common.sdc]
