@@ -92,3 +92,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 20000 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # No hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# core_clk to pix_clkG: the partitions take the offset request and data, the group enable and the
+# synchronized core reset into pix_clk, behind synchronizers or as held data; one core_clk period,
+# as inside the partition
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks pix_clk*]
+# No hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk*]

@@ -224,7 +224,8 @@ proc driven {net} {
 
 # The next flop of a chain is the SI load of a flop's output, found through
 # any buffers that repair put in between. A chain that enters a hardened
-# block goes on from the block's scan output of the same index.
+# block goes on from the block's scan output of the same index, where the
+# count of buffers starts again.
 proc next_link {net depth} {
   foreach port [$net getBTerms] {
     if {[string match scan_out* [$port getName]]} { return [list port $port] }
@@ -236,7 +237,7 @@ proc next_link {net depth} {
     if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> index]} {
       set output [$inst findITerm "scan_out$index"]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        return [next_link [$output getNet] $depth]
+        return [next_link [$output getNet] 4]
       }
     }
   }

@@ -1,0 +1,60 @@
+# Placitas-XTC: RTL to signed-off layout of the partition and the top.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+THREADS ?= 8
+SIGNOFF_CORES ?= 4
+
+RTL_PKG := rtl/xtc_pkg.sv
+RTL_ALL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+
+# TOOL-SPECIFIC TARGETS
+include tools/tools.mk
+
+# LEVELS
+.PHONY: synth place check pictures
+synth: synth-partition synth-top
+place: place-partition place-top
+check: check-partition check-top
+pictures: picture-partition picture-top
+
+# SIGN-OFF
+.PHONY: bench bench-ci early early-partition early-top early-top-synth gate-partition signoff-lock
+signoff-lock:
+	signoff lock
+
+bench:
+	signoff run signoff/placitas_xtc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+bench-ci:
+	signoff run signoff/placitas_xtc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+early: early-partition early-top
+
+early-partition: build/xtc_partition/4_place.def
+	signoff run signoff/xtc_partition.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_partition
+
+early-top: build/placitas_xtc/4_place.def
+	signoff run signoff/placitas_xtc.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_top
+
+early-top-synth: build/placitas_xtc/synth.v
+	signoff run signoff/placitas_xtc.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_top
+
+# Unconstrained endpoints, constraints that match nothing, illegal placement
+# and unconnected supplies fail the placed partition
+gate-partition: build/xtc_partition/4_place.def
+	SETTINGS_FILE=flow/partition/settings.tcl DEF_FILE=$< SDC_FILE=constraints/xtc_partition.func.sdc \
+	  GATE_LOG=build/xtc_partition/place_gate PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/place_gate.tcl > build/xtc_partition/place_gate.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|place gate" build/xtc_partition/place_gate.log; exit $$status
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash .ci/run
+
+.PHONY: clean
+clean:
+	rm -rf build/*

@@ -1,0 +1,98 @@
+{
+  "top": "xtc_partition",
+  "files": [
+    "rtl/xtc_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/adc_capture.sv",
+    "rtl/dark_subtract.sv",
+    "rtl/integrator.sv",
+    "rtl/set_fifo.sv",
+    "rtl/window.sv",
+    "rtl/unmixer.sv",
+    "rtl/update_offer.sv",
+    "rtl/part_config.sv",
+    "rtl/xtc_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_sync_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "placitas_xtc_tb",
+    "files": [
+      "rtl/coef_bank.sv",
+      "rtl/seq_input.sv",
+      "rtl/reg_port.sv",
+      "rtl/reg_file.sv",
+      "rtl/frame_ctrl.sv",
+      "rtl/bank_ctrl.sv",
+      "rtl/lms_engine.sv",
+      "rtl/lms_slice.sv",
+      "rtl/pixel_out.sv",
+      "rtl/placitas_xtc.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/xtc_model_pkg.sv",
+      "tb/placitas_xtc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_min +seed=3",
+      "+test=lms +seed=4",
+      "+test=regload +seed=5",
+      "+test=swap +seed=6",
+      "+test=disable +seed=7",
+      "+test=realign +seed=8",
+      "+test=edges +seed=9",
+      "+test=dither +seed=10",
+      "+test=core_reset +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/xtc_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/xtc_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
