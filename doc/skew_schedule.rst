@@ -1,0 +1,42 @@
+Skew schedule
+=============
+
+The core_clk tree is balanced over the registers of both levels, the top's
+own and those of the four partitions. A few groups of clock pins are clocked
+apart from that balance on purpose. Each such group is a scheduled group, and
+its offset is planned at SS against the mean arrival of the balanced core_clk
+registers, with a negative offset for a group that is clocked early.
+
+The plan is kept as a Tcl dictionary in ``flow/skew_schedule.tcl``, which the
+layout scripts and the checks read. The table below shows the same plan.
+
+Groups
+------
+
+====== ========================== ============ ================================== ====================
+Group  Clock pins                 Offset at SS Reason                             Measured at SS
+====== ========================== ============ ================================== ====================
+banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    not measured yet
+       fakeram_256x128 banks                   every corner, and the bank reads
+                                               gain the same time
+====== ========================== ============ ================================== ====================
+
+Further groups are added from placed timing, each with its reason. The
+measured column is filled in from the check on the flat layout, with the
+name of the run that gave it.
+
+How a group is measured
+-----------------------
+
+We time the final netlists of both levels flat at SS, with propagated clocks
+and the extracted parasitics of each level, and without the derates of the
+timing checks. The reference is the mean insertion of every core_clk register
+that is in no scheduled group. The offset of a pin is its insertion less that
+reference.
+
+A group passes when it has all its members and every member's offset is
+within 20 ps of the plan and at most 150 ps either way. Scheduled pins are
+also left out of the skew of their clock, which is judged on the balanced
+registers alone.
+
+The check is ``flow/checks/schedule.tcl``, run by ``make checks-flat``.

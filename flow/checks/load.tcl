@@ -1,0 +1,106 @@
+# INPUTS
+set level $::env(CHECK_LEVEL)
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set platform $::env(PLATFORM_DIR)
+set partition_run [expr {[info exists ::env(PARTITION_RUN)] ? $::env(PARTITION_RUN) : "build/signoff/xtc_partition"}]
+set top_run [expr {[info exists ::env(TOP_RUN)] ? $::env(TOP_RUN) : "build/signoff/placitas_xtc"}]
+
+switch $level {
+  partition { set design xtc_partition; set runs [list $partition_run] }
+  flat { set design placitas_xtc; set runs [list $top_run $partition_run] }
+  default { error "CHECK_LEVEL must be partition or flat, not '$level'" }
+}
+set sdc_folder [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
+set sdc_file $sdc_folder/$design.$mode.sdc
+foreach file [concat [list $sdc_file] [lmap run $runs {file join $run layout final.v}] \
+                [lmap run $runs {file join $run parasitics $corner.spef}]] {
+  if {![file readable $file]} { error "missing input $file" }
+}
+
+# LIBRARIES
+# These scripts run in the timer alone. The router's flat database has no
+# partition instances to read the partitions' parasitics into.
+suppress_msg 1212
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
+foreach library $libraries { read_liberty $library }
+
+# NETLISTS
+foreach run [lreverse $runs] { read_verilog [file join $run layout final.v] }
+link_design $design
+
+# PARASITICS
+# Sign-off writes '|' as the divider where flat names hold a slash
+proc read_parasitics {file args} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+read_parasitics [file join [lindex $runs 0] parasitics $corner.spef]
+if {$level eq "flat"} {
+  set partitions [get_cells -filter "ref_name == xtc_partition" *]
+  if {[llength $partitions] != 4} { error "[llength $partitions] partition instances, not 4" }
+  foreach instance $partitions {
+    read_parasitics [file join $partition_run parasitics $corner.spef] -path [get_full_name $instance]
+  }
+}
+
+# CONSTRAINTS
+# Port budgets count from the registers' mean arrival, as after the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+puts "Loaded $level ($design) at $corner in mode $mode from [join $runs {, }]"
+
+# SCHEDULED GROUPS
+# The members of each group of the skew schedule, as pins of this design
+source [file join [file dirname [info script]] .. skew_schedule.tcl]
+set schedule_pins {}
+dict for {group plan} $skew_schedule {
+  set pins {}
+  foreach instance [get_cells -hierarchical -quiet -filter "ref_name == [dict get $plan cell]"] {
+    lappend pins [get_pins [get_full_name $instance]/[dict get $plan pin]]
+  }
+  dict set schedule_pins $group $pins
+}
+
+# CLOCK ARRIVALS
+# Scheduled pins and macros are left out of the registers, since they are
+# clocked apart on purpose.
+proc clock_edge_time {clock edge} {
+  set scale [expr {[get_property $clock period] / [$clock period]}]
+  return [expr {[lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]] * $scale}]
+}
+
+proc register_insertions {clock edge} {
+  global schedule_pins
+  set aside {}
+  dict for {group pins} $schedule_pins {
+    foreach pin $pins { dict set aside [get_full_name $pin] $group }
+  }
+  set edge_time [clock_edge_time $clock $edge]
+  set found {}
+  foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $aside $name]} continue
+    if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set found $name [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+  }
+  return $found
+}
+
+proc summary {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [llength $values] $low $mean $high [expr {$high - $low}]]
+}

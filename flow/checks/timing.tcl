@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# CHECK
+# Setup is judged at the slow corner and hold at the fast one
+switch $corner {
+  SS { set check setup; set delay max }
+  FF { set check hold; set delay min }
+  default { error "timing is judged at SS (setup) or FF (hold), not $corner" }
+}
+
+# PATHS
+report_parasitic_annotation
+puts "\nWorst endpoints, $check, $level, mode $mode, $corner"
+report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+puts "\nWorst path, $check, $level, mode $mode, $corner"
+report_checks -path_delay $delay -fields {slew cap fanout} -digits 1
+
+# VERDICT
+set worst [expr {[sta::worst_slack_cmd $delay] * 1e12}]
+set wns [expr {min(0.0, $worst)}]
+set tns [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]
+set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+set route "from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+puts [format "\n%-5s %-9s %-5s %-6s %-6s %9s %10s %12s" result level mode corner check "WNS (ps)" "TNS (ps)" "worst (ps)"]
+puts [format "%-5s %-9s %-5s %-6s %-6s %9.1f %10.1f %12.1f" $verdict $level $mode $corner $check $wns $tns $worst]
+puts "$verdict timing, $check in mode $mode at $corner, worst path $route"
+if {$verdict eq "FAIL"} { exit 1 }
