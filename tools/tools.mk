@@ -10,3 +10,5 @@ include tools/eq.mk
 include tools/sim.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/checks.mk
+include tools/scan.mk
