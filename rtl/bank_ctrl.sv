@@ -192,13 +192,13 @@ module bank_ctrl
   // CHECKS
   assign slice_write = (active ? a_we : b_we) && !copy_wdata;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(active ? b_we : a_we));
-  assert property (@(posedge clk) disable iff (!rst_n) !(sh_rd_next && sh_wr_next));
-  assert property (@(posedge clk) disable iff (!rst_n) copy_wr_next |-> !(sh_rd_next || sh_wr_next));
-  assert property (@(posedge clk) disable iff (!rst_n) !(reg_grant && copy_rd_next));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pass_rd_next && copy_rd_next));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(active ? b_we : a_we));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sh_rd_next && sh_wr_next));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_wr_next |-> !(sh_rd_next || sh_wr_next));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(reg_grant && copy_rd_next));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pass_rd_next && copy_rd_next));
   // The roles seen by the read of a read-modify-write still hold at its write, so none straddles a swap.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    slice_write |-> ((active == active_d1) && (active_d1 == active_d2)));
 
 endmodule

@@ -320,12 +320,12 @@ module frame_ctrl
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> spacing_ok);
-  assert property (@(posedge clk) disable iff (!rst_n) frame_start_pass |-> !busy);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> spacing_ok);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_start_pass |-> !busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    (|shadow_write) |-> ((state == BANK_EQUAL) || (state == BANK_NEWER)));
-  assert property (@(posedge clk) disable iff (!rst_n) (|shadow_write) |-> !swap);
-  assert property (@(posedge clk) disable iff (!rst_n) copy_rd_next |-> !pass_rd_next);
-  assert property (@(posedge clk) disable iff (!rst_n) restore |-> !start);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|shadow_write) |-> !swap);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_rd_next |-> !pass_rd_next);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) restore |-> !start);
 
 endmodule

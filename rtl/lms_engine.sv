@@ -1,4 +1,4 @@
-// Offer queues, step products with dithered rounding, and issue of LMS updates to the slices.
+// Offer queues, step products on two shared multipliers, dithered rounding and issue of LMS updates.
 module lms_engine
   import xtc_pkg::*;
 (
@@ -29,24 +29,44 @@ module lms_engine
 );
 
   localparam int NEIGHBORS = 2 * HALF;
+  localparam int LANES     = 2;
+  localparam int PHASES    = NEIGHBORS / LANES;      // products per lane and update
   localparam int X_BITS    = NEIGHBORS * PIXEL_W;
-  localparam int E_LOW     = ERR_W / 2;              // e = e_high * 2^11 + e_low
-  localparam int PART_IN_W = E_LOW + 1;              // each half of e as a signed operand
   localparam int DIGITS    = PIXEL_W / 2;            // radix-4 digits of x
-  localparam int HALF_D    = DIGITS / 2;
-  localparam int DIGIT_B   = 3;                      // negative, one, two
-  localparam int PART_W    = PART_IN_W + 2 * HALF_D + 1;   // a sum of four digit rows
+  localparam int ROW_W     = ERR_W + 1;              // e times a digit
   localparam int PROD_W    = ERR_W + PIXEL_W;        // 38
   localparam int WIDE_W    = STEP_MAX + 2;           // a product sign-extended past the largest shift
   localparam int ROUND_W   = STEP_MAX;               // r = D mod 2^s never reaches bit 40
   localparam int STEP_Q_W  = COEF_W + 1;
   localparam int TAKE_GAP  = 4;
+  localparam int TAG_W     = 2 + BANK_ADDR_W + STEP_W;
+  localparam int FIT_W     = WIDE_W - (STEP_Q_W - 1);   // product bits that the fit test can look at
+
+  // Each digit row is kept as an unsigned word with its sign bit inverted, so that no row needs
+  // sign extension. The constant below takes back the 2^22 that this adds per row.
+  localparam logic [PROD_W-1:0] ROW_BIAS = row_bias();
+
+  function automatic logic [PROD_W-1:0] row_bias();
+    logic [PROD_W-1:0] bias;
+    bias = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      bias = bias - (PROD_W'(1) << (ROW_W - 1 + 2 * digit));
+    end
+    return bias;
+  endfunction
+
+  typedef logic [PROD_W-1:0] word_t;
 
   // QUEUES
   logic [1:0]             count   [GROUPS];
+  logic [GROUPS-1:0]      q_write;          // slot of the next offer
+  logic [GROUPS-1:0]      q_read;           // slot of the head
   logic [BANK_ADDR_W-1:0] q_row   [GROUPS][2];
   logic [ERR_W-1:0]       q_err   [GROUPS][2];
   logic [X_BITS-1:0]      q_x     [GROUPS][2];
+  logic [BANK_ADDR_W-1:0] head_row [GROUPS];
+  logic [ERR_W-1:0]       head_err [GROUPS];
+  logic [X_BITS-1:0]      head_x   [GROUPS];
   logic [GROUPS-1:0]      nonempty;
   logic [GROUPS-1:0]      pop;
   logic [GROUPS-1:0]      drop_full;
@@ -56,58 +76,59 @@ module lms_engine
   logic [1:0]             last;
   logic                   take;
   logic [1:0]             take_group;
-  logic                   blocked;          // issue was occupied and did not leave in the last cycle
+  logic                   blocked;          // issue or dither stage waited in the last cycle
+  logic                   operands_free;    // no phase reads the operand registers after this cycle
 
-  // STAGE 1, PARTIAL PRODUCTS
-  logic                   s1_valid;
-  logic [1:0]             s1_pair;
-  logic [BANK_ADDR_W-1:0] s1_row;
-  logic [ERR_W-1:0]       s1_err;
-  logic [DIGIT_B*DIGITS-1:0] s1_digits [NEIGHBORS];
-  logic [STEP_W-1:0]      s1_shift;
-  logic [DIGIT_B*DIGITS-1:0] take_digits [NEIGHBORS];
-  logic [PART_W-1:0]      s1_ll [NEIGHBORS];
-  logic [PART_W-1:0]      s1_lh [NEIGHBORS];
-  logic [PART_W-1:0]      s1_hl [NEIGHBORS];
-  logic [PART_W-1:0]      s1_hh [NEIGHBORS];
+  // OPERANDS AND PHASES
+  logic [ERR_W-1:0]       op_err [LANES];   // a copy for each lane
+  logic [X_BITS-1:0]      op_x;             // shifts down two neighbors a phase
+  logic [TAG_W-1:0]       op_tag;           // pair, row and step shift
+  logic                   ph_valid;
+  logic [1:0]             ph_index;
+  logic                   ph_last;
+  logic                   stall;            // the lanes hold, because the dither stage is still full
 
-  // STAGE 2, PRODUCT
-  logic                   s2_valid;
-  logic [1:0]             s2_pair;
-  logic [BANK_ADDR_W-1:0] s2_row;
-  logic [STEP_W-1:0]      s2_shift;
-  logic [PART_W-1:0]      s2_ll [NEIGHBORS];
-  logic [PART_W-1:0]      s2_lh [NEIGHBORS];
-  logic [PART_W-1:0]      s2_hl [NEIGHBORS];
-  logic [PART_W-1:0]      s2_hh [NEIGHBORS];
-  logic [PROD_W-1:0]      s2_product [NEIGHBORS];
+  // STAGE A, DIGIT ROWS IN CARRY-SAVE FORM
+  logic                   a_valid;
+  logic [1:0]             a_index;
+  logic                   a_last;
+  logic [TAG_W-1:0]       a_tag;
+  word_t                  a_sum       [LANES];
+  word_t                  a_carry     [LANES];
+  word_t                  a_sum_next  [LANES];
+  word_t                  a_carry_next[LANES];
+  logic [FIT_W-1:0]       a_high_mask;      // product bits from s + 12 up
 
-  // STAGE 3, SHIFT
-  logic                   s3_valid;
-  logic [1:0]             s3_pair;
-  logic [BANK_ADDR_W-1:0] s3_row;
-  logic [STEP_W-1:0]      s3_shift;
-  logic [PROD_W-1:0]      s3_product  [NEIGHBORS];
-  logic [ROUND_W-1:0]     s3_mask;
-  logic [STEP_Q_W-1:0]    s3_quotient [NEIGHBORS];
-  logic [ROUND_W-1:0]     s3_rest     [NEIGHBORS];
-  logic [NEIGHBORS-1:0]   s3_fits;          // the shifted product fits in 13 bits
-  logic [NEIGHBORS-1:0]   s3_negative;
-  logic [WIDE_W-1:0]      s3_high_mask;     // bits from s + 12 up
+  // STAGE B, PRODUCTS
+  logic                   b_valid;
+  logic [1:0]             b_index;
+  logic                   b_last;
+  logic [TAG_W-1:0]       b_tag;
+  logic [STEP_W-1:0]      b_shift;
+  logic [FIT_W-1:0]       b_high_mask;
+  logic [PROD_W-1:0]      b_product [LANES];
+  logic                   b_write;
 
-  // STAGE 4, DITHER
-  logic                   s4_valid;
-  logic [1:0]             s4_pair;
-  logic [BANK_ADDR_W-1:0] s4_row;
-  logic [ROUND_W-1:0]     s4_mask;
-  logic [STEP_Q_W-1:0]    s4_quotient [NEIGHBORS];
-  logic [ROUND_W-1:0]     s4_rest     [NEIGHBORS];
-  logic [NEIGHBORS-1:0]   s4_fits;
-  logic [NEIGHBORS-1:0]   s4_negative;
-  logic [ROUND_W-1:0]     s4_dither;
-  logic [ROUND_W-1:0]     s4_round;
-  logic [STEP_Q_W-1:0]    s4_step [NEIGHBORS];
-  logic                   s4_move;
+  // STAGE C, SHIFT
+  logic [STEP_Q_W-1:0]    c_quotient [LANES];
+  logic [ROUND_W-1:0]     c_rest     [LANES];
+  logic [LANES-1:0]       c_fits;           // the shifted product fits in 13 bits
+  logic [LANES-1:0]       c_negative;
+
+  // DITHER STAGE
+  logic                   d_valid;
+  logic [1:0]             d_pair;
+  logic [BANK_ADDR_W-1:0] d_row;
+  logic [STEP_W-1:0]      d_shift;
+  logic [STEP_Q_W-1:0]    d_quotient [NEIGHBORS];
+  logic [ROUND_W-1:0]     d_rest     [NEIGHBORS];
+  logic [NEIGHBORS-1:0]   d_fits;
+  logic [NEIGHBORS-1:0]   d_negative;
+  logic [ROUND_W-1:0]     d_mask;
+  logic [ROUND_W-1:0]     d_round;
+  logic [ROUND_W-1:0]     d_rest_set [NEIGHBORS];
+  logic [STEP_Q_W-1:0]    d_step [NEIGHBORS];
+  logic                   d_move;
 
   // ISSUE
   logic                   issue_valid;
@@ -121,7 +142,8 @@ module lms_engine
   logic [DITHER_W-1:0]    dither_next [GROUPS];
 
   // OFFER QUEUES
-  // An offer that meets a full queue is dropped, unless the same cycle takes from that queue.
+  // An offer that meets a full queue is dropped, unless the same cycle takes from that queue. Each
+  // queue is a ring of two slots, so that an offer is written once and never moves.
   for (genvar group = 0; group < GROUPS; group++) begin : g_queue
     logic [BANK_ADDR_W-1:0] in_row;
     logic                   push;
@@ -134,29 +156,41 @@ module lms_engine
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count[group] <= 2'd0;
+        count[group]   <= 2'd0;
+        q_write[group] <= 1'b0;
+        q_read[group]  <= 1'b0;
       end else begin
         count[group] <= count[group] + 2'(push) - 2'(pop[group]);
+        if (push) begin
+          q_write[group] <= !q_write[group];
+        end
+        if (pop[group]) begin
+          q_read[group] <= !q_read[group];
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop[group]) begin
-        q_row[group][0] <= q_row[group][1];
-        q_err[group][0] <= q_err[group][1];
-        q_x[group][0]   <= q_x[group][1];
-      end
-      if (push && ((count[group] == 2'd0) || ((count[group] == 2'd1) && pop[group]))) begin
-        q_row[group][0] <= in_row;
-        q_err[group][0] <= upd_err[ERR_W*group +: ERR_W];
-        q_x[group][0]   <= upd_x[X_BITS*group +: X_BITS];
-      end
-      if (push && (((count[group] == 2'd1) && !pop[group]) || (count[group] == 2'd2))) begin
-        q_row[group][1] <= in_row;
-        q_err[group][1] <= upd_err[ERR_W*group +: ERR_W];
-        q_x[group][1]   <= upd_x[X_BITS*group +: X_BITS];
+    // A full queue that pops writes the slot that is taken in the same cycle.
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (push && (q_write[group] == 1'(slot))) begin
+          q_row[group][slot] <= in_row;
+          q_err[group][slot] <= upd_err[ERR_W*group +: ERR_W];
+          q_x[group][slot]   <= upd_x[X_BITS*group +: X_BITS];
+        end
       end
     end
+
+    assign head_row[group] = q_row[group][q_read[group]];
+    assign head_err[group] = q_err[group][q_read[group]];
+    assign head_x[group]   = q_x[group][q_read[group]];
+
+    // The slots part exactly when one offer waits, so a push never lands on an unread offer.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     (count[group] == 2'd1) |-> (q_write[group] != q_read[group]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     (count[group] != 2'd1) |-> (q_write[group] == q_read[group]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (count[group] == 2'd3) |-> 1'b0);
   end
 
   // ROUND ROBIN
@@ -169,9 +203,10 @@ module lms_engine
     end
   end
 
-  // Stages 1 to 3 never wait. Only stage 4 waits for issue, and no take follows a cycle in which
-  // either of them waited, so two updates never meet in stage 4.
-  assign take = (gap == 2'd0) && !blocked && (|nonempty);
+  // The operand registers are loaded at a take, so a take waits while a later phase still needs
+  // them. Without a wait at issue the phases end before the gap does, and this never delays a take.
+  assign operands_free = !ph_valid || (ph_last && !d_valid);
+  assign take          = (gap == 2'd0) && !blocked && operands_free && (|nonempty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +214,7 @@ module lms_engine
       last    <= 2'(GROUPS - 1);
       blocked <= 1'b0;
     end else begin
-      blocked <= (issue_valid && !issue_leave) || (s4_valid && !s4_move);
+      blocked <= (issue_valid && !issue_leave) || (d_valid && !d_move);
       if (take) begin
         gap  <= 2'(TAKE_GAP - 1);
         last <= take_group;
@@ -189,214 +224,221 @@ module lms_engine
     end
   end
 
-  // STAGE 1
-  // x is recoded into radix-4 digits as it is taken, and each product is summed in four parts (the
-  // halves of e by the halves of the digits), so that stage 1 holds only short digit rows.
-  function automatic logic [DIGIT_B-1:0] booth_digit(input logic [2:0] bits);
-    logic negative;
-    logic one;
-    logic two;
-    negative = bits[2];
-    one      = bits[1] ^ bits[0];
-    two      = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
-    return {negative, one, two};
-  endfunction
-
-  function automatic logic [PART_W-1:0] digit_sum(input logic [DIGIT_B*HALF_D-1:0] digits,
-                                                  input logic [PART_IN_W-1:0] operand);
-    logic signed [PART_IN_W:0] magnitude;
-    logic signed [PART_IN_W:0] row;
-    logic signed [PART_W-1:0]  sum;
-    logic [PART_W-1:0]         carry_in;
-    sum      = '0;
-    carry_in = '0;
-    for (int digit = 0; digit < HALF_D; digit++) begin
-      logic negative;
-      logic one;
-      logic two;
-      {negative, one, two} = digits[DIGIT_B*digit +: DIGIT_B];
-      if (one) begin
-        magnitude = {operand[PART_IN_W-1], operand};
-      end else if (two) begin
-        magnitude = {operand, 1'b0};
-      end else begin
-        magnitude = '0;
-      end
-      row = negative ? ~magnitude : magnitude;
-      sum = sum + (PART_W'(row) <<< (2 * digit));
-      carry_in[2*digit] = negative;
-    end
-    return sum + carry_in;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= take;
-    end
-  end
-
-  for (genvar neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin : g_recode
-    logic [PIXEL_W:0] x_padded;
-
-    assign x_padded = {q_x[take_group][0][PIXEL_W*neighbor +: PIXEL_W], 1'b0};
-
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      assign take_digits[neighbor][DIGIT_B*digit +: DIGIT_B] = booth_digit(x_padded[2*digit +: 3]);
-    end
-  end
-
+  // OPERANDS
+  // Each lane reads the lowest neighbors of op_x, so no phase select sits in front of the multipliers.
   always_ff @(posedge clk) begin
     if (take) begin
-      s1_pair   <= take_group;
-      s1_row    <= q_row[take_group][0];
-      s1_err    <= q_err[take_group][0];
-      s1_digits <= take_digits;
-      s1_shift  <= step_shift;
+      op_x   <= head_x[take_group];
+      op_tag <= {take_group, head_row[take_group], step_shift};
+      for (int lane = 0; lane < LANES; lane++) begin
+        op_err[lane] <= head_err[take_group];
+      end
+    end else if (ph_valid && !stall) begin
+      op_x <= op_x >> (LANES * PIXEL_W);
     end
   end
 
-  for (genvar neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin : g_part
-    logic [PART_IN_W-1:0]      e_high;
-    logic [PART_IN_W-1:0]      e_low;
-    logic [DIGIT_B*HALF_D-1:0] d_low;
-    logic [DIGIT_B*HALF_D-1:0] d_high;
+  // PHASES
+  // Phase k gives neighbor 2k to lane 0 and neighbor 2k+1 to lane 1.
+  assign ph_last = (ph_index == 2'(PHASES - 1));
 
-    assign e_high = {s1_err[ERR_W-1], s1_err[ERR_W-1:E_LOW]};
-    assign e_low  = {1'b0, s1_err[E_LOW-1:0]};
-    assign d_low  = s1_digits[neighbor][0 +: DIGIT_B*HALF_D];
-    assign d_high = s1_digits[neighbor][DIGIT_B*HALF_D +: DIGIT_B*HALF_D];
-
-    assign s1_ll[neighbor] = digit_sum(d_low, e_low);
-    assign s1_lh[neighbor] = digit_sum(d_low, e_high);
-    assign s1_hl[neighbor] = digit_sum(d_high, e_low);
-    assign s1_hh[neighbor] = digit_sum(d_high, e_high);
-  end
-
-  // STAGE 2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
+      ph_valid <= 1'b0;
+      ph_index <= '0;
+    end else if (take) begin
+      ph_valid <= 1'b1;
+      ph_index <= '0;
+    end else if (ph_valid && !stall) begin
+      ph_valid <= !ph_last;
+      ph_index <= ph_last ? '0 : ph_index + 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    s2_pair  <= s1_pair;
-    s2_row   <= s1_row;
-    s2_shift <= s1_shift;
-    s2_ll    <= s1_ll;
-    s2_lh    <= s1_lh;
-    s2_hl    <= s1_hl;
-    s2_hh    <= s1_hh;
+  // STAGE A
+  // Radix-4 digits of x select 0, e or 2e, inverted when negative. The rows and their corrections are
+  // reduced to a sum and a carry word by three-input adders.
+  function automatic logic [2*PROD_W-1:0] csa(input word_t first, input word_t second, input word_t third);
+    word_t sum;
+    word_t carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic signed [PIXEL_W-1:0] x;
+    logic [PIXEL_W:0]          x_padded;
+    logic [DIGITS-1:0]         negative;
+    word_t                     rows [DIGITS+1];
+
+    assign x        = op_x[PIXEL_W*lane +: PIXEL_W];
+    assign x_padded = {x, 1'b0};
+
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+      logic [2:0]       bits;
+      logic             one;
+      logic             two;
+      logic [ROW_W-1:0] once;
+      logic [ROW_W-1:0] twice;
+      logic [ROW_W-1:0] magnitude;
+      logic [ROW_W-1:0] row;
+
+      assign bits            = x_padded[2*digit +: 3];
+      assign one             = bits[1] ^ bits[0];
+      assign two             = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+      assign negative[digit] = bits[2];
+      assign once            = {op_err[lane][ERR_W-1], op_err[lane]};
+      assign twice           = {op_err[lane], 1'b0};
+      assign magnitude       = one ? once : (two ? twice : '0);
+      assign row             = negative[digit] ? ~magnitude : magnitude;
+
+      // The +1 of a negative row sits in the two free bits below the next row.
+      if (digit == 0) begin : g_first
+        assign rows[digit] = PROD_W'({~row[ROW_W-1], row[ROW_W-2:0]});
+      end else begin : g_next
+        assign rows[digit] = PROD_W'({~row[ROW_W-1], row[ROW_W-2:0], 1'b0, negative[digit-1]})
+                             << (2 * digit - 2);
+      end
+    end
+
+    assign rows[DIGITS] = ROW_BIAS | (PROD_W'(negative[DIGITS-1]) << (2 * DIGITS - 2));
+
+    // Nine rows to six, four, three and two
+    word_t six   [6];
+    word_t four  [4];
+    word_t three [3];
+
+    assign {six[1], six[0]}     = csa(rows[0], rows[1], rows[2]);
+    assign {six[3], six[2]}     = csa(rows[3], rows[4], rows[5]);
+    assign {six[5], six[4]}     = csa(rows[6], rows[7], rows[8]);
+    assign {four[1], four[0]}   = csa(six[0], six[1], six[2]);
+    assign {four[3], four[2]}   = csa(six[3], six[4], six[5]);
+    assign {three[1], three[0]} = csa(four[0], four[1], four[2]);
+    assign three[2]             = four[3];
+
+    assign {a_carry_next[lane], a_sum_next[lane]} = csa(three[0], three[1], three[2]);
   end
 
-  // p = LL + LH * 2^11 + HL * 2^8 + HH * 2^19
-  for (genvar neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin : g_product
-    logic signed [PART_W-1:0] low_low;
-    logic signed [PART_W-1:0] low_high;
-    logic signed [PART_W-1:0] high_low;
-    logic signed [PART_W-1:0] high_high;
-
-    assign low_low   = s2_ll[neighbor];
-    assign low_high  = s2_lh[neighbor];
-    assign high_low  = s2_hl[neighbor];
-    assign high_high = s2_hh[neighbor];
-
-    assign s2_product[neighbor] = PROD_W'(low_low)
-                                  + (PROD_W'(low_high) << E_LOW)
-                                  + (PROD_W'(high_low) << (2 * HALF_D))
-                                  + (PROD_W'(high_high) << (E_LOW + 2 * HALF_D));
-  end
-
-  // STAGE 3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
+      a_valid <= 1'b0;
+    end else if (!stall) begin
+      a_valid <= ph_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_pair    <= s2_pair;
-    s3_row     <= s2_row;
-    s3_shift   <= s2_shift;
-    s3_product <= s2_product;
+    if (!stall) begin
+      a_index <= ph_index;
+      a_last  <= ph_last;
+      a_tag   <= op_tag;
+      a_sum   <= a_sum_next;
+      a_carry <= a_carry_next;
+    end
   end
 
+  // STAGE B
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else if (!stall) begin
+      b_valid <= a_valid;
+    end
+  end
+
+  // The fit mask is decoded a stage early, to keep the shift amount's fan-out out of stage C.
+  for (genvar index = 0; index < FIT_W; index++) begin : g_high_mask
+    assign a_high_mask[index] = (STEP_W'(index) >= a_tag[STEP_W-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      b_index     <= a_index;
+      b_last      <= a_last;
+      b_tag       <= a_tag;
+      b_high_mask <= a_high_mask;
+      for (int lane = 0; lane < LANES; lane++) begin
+        b_product[lane] <= a_sum[lane] + a_carry[lane];
+      end
+    end
+  end
+
+  // STAGE C
   // With p = P * 2^s + L and 0 <= L < 2^s, (p + r) >>> s = P + carry(L + r), so the dither enters
-  // only in stage 4. The bits of L from s up are set, so that carry leaves the top of the sum.
-  for (genvar index = 0; index < ROUND_W; index++) begin : g_mask
-    assign s3_mask[index] = (STEP_W'(index) < s3_shift);
-  end
+  // only in the dither stage, which also masks L.
+  assign b_shift = b_tag[STEP_W-1:0];
 
-  // The fit test looks at the product bits from s + 12 up, beside the shifter rather than after it.
-  for (genvar index = 0; index < WIDE_W; index++) begin : g_high_mask
-    if (index < STEP_Q_W - 1) begin : g_below
-      assign s3_high_mask[index] = 1'b0;
-    end else begin : g_above
-      assign s3_high_mask[index] = (STEP_W'(index - (STEP_Q_W - 1)) >= s3_shift);
-    end
-  end
-
-  for (genvar neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin : g_shift
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_shift
     logic signed [PROD_W-1:0] product;
     logic signed [WIDE_W-1:0] wide;
-    logic [WIDE_W-1:0]        differ;
+    logic [FIT_W-1:0]         differ;       // product bits from 12 up that differ from the sign
 
-    assign product = s3_product[neighbor];
+    assign product = b_product[lane];
     assign wide    = WIDE_W'(product);
-    assign differ  = wide ^ {WIDE_W{wide[WIDE_W-1]}};
+    assign differ  = wide[WIDE_W-1:STEP_Q_W-1] ^ {FIT_W{wide[WIDE_W-1]}};
 
-    assign s3_fits[neighbor]     = !(|(differ & s3_high_mask));
-    assign s3_negative[neighbor] = wide[WIDE_W-1];
-    assign s3_quotient[neighbor] = STEP_Q_W'(wide >>> s3_shift);
-    assign s3_rest[neighbor]     = wide[ROUND_W-1:0] | ~s3_mask;
+    // The fit test looks at the product bits from s + 12 up, beside the shifter rather than after it.
+    assign c_fits[lane]     = !(|(differ & b_high_mask));
+    assign c_negative[lane] = wide[WIDE_W-1];
+    assign c_quotient[lane] = STEP_Q_W'(wide >>> b_shift);
+    assign c_rest[lane]     = wide[ROUND_W-1:0];
   end
 
-  // STAGE 4
+  // The shifted products go straight into the dither stage, two neighbors a cycle. A write that would
+  // land on an update still waiting there holds all lanes instead.
+  assign stall   = b_valid && d_valid && !d_move;
+  assign b_write = b_valid && !stall;
+
+  always_ff @(posedge clk) begin
+    if (b_write) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        d_quotient[LANES*b_index + lane] <= c_quotient[lane];
+        d_rest[LANES*b_index + lane]     <= c_rest[lane];
+        d_fits[LANES*b_index + lane]     <= c_fits[lane];
+        d_negative[LANES*b_index + lane] <= c_negative[lane];
+      end
+    end
+    if (b_write && b_last) begin
+      {d_pair, d_row, d_shift} <= b_tag;
+    end
+  end
+
+  // DITHER STAGE
   // An update of the partition whose update leaves issue in this cycle waits one cycle, so that it
   // reads the dither already advanced.
-  assign s4_move = !s4_valid || !issue_valid || (issue_leave && !(issue_push && (issue_pair == s4_pair)));
+  assign d_move = !d_valid || !issue_valid || (issue_leave && !(issue_push && (issue_pair == d_pair)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s4_valid <= 1'b0;
-    end else if (s4_move) begin
-      s4_valid <= s3_valid;
+      d_valid <= 1'b0;
+    end else if (b_write && b_last) begin
+      d_valid <= 1'b1;
+    end else if (d_move) begin
+      d_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_move) begin
-      s4_pair     <= s3_pair;
-      s4_row      <= s3_row;
-      s4_mask     <= s3_mask;
-      s4_quotient <= s3_quotient;
-      s4_rest     <= s3_rest;
-      s4_fits     <= s3_fits;
-      s4_negative <= s3_negative;
-    end
+  for (genvar index = 0; index < ROUND_W; index++) begin : g_round_mask
+    assign d_mask[index] = (STEP_W'(index) < d_shift);
   end
 
-  assign s4_dither = dither[s4_pair][ROUND_W-1:0];
-  assign s4_round  = s4_dither & s4_mask;
+  // The bits of L from s up are set, so that the carry of L + r leaves the top of the sum.
+  assign d_round = dither[d_pair][ROUND_W-1:0] & d_mask;
 
   for (genvar neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin : g_step
     logic [ROUND_W:0] sum;
 
-    assign sum = {1'b0, s4_rest[neighbor]} + {1'b0, s4_round};
+    assign d_rest_set[neighbor] = d_rest[neighbor] | ~d_mask;
+    assign sum                  = {1'b0, d_rest_set[neighbor]} + {1'b0, d_round};
 
     always_comb begin
-      if (!s4_fits[neighbor]) begin
-        s4_step[neighbor] = s4_negative[neighbor] ? {1'b1, {(STEP_Q_W-1){1'b0}}} : {1'b0, {(STEP_Q_W-1){1'b1}}};
-      end else if (s4_quotient[neighbor] == {1'b0, {(STEP_Q_W-1){1'b1}}}) begin
-        s4_step[neighbor] = s4_quotient[neighbor];
+      if (!d_fits[neighbor]) begin
+        d_step[neighbor] = d_negative[neighbor] ? {1'b1, {(STEP_Q_W-1){1'b0}}} : {1'b0, {(STEP_Q_W-1){1'b1}}};
+      end else if (d_quotient[neighbor] == {1'b0, {(STEP_Q_W-1){1'b1}}}) begin
+        d_step[neighbor] = d_quotient[neighbor];
       end else begin
-        s4_step[neighbor] = s4_quotient[neighbor] + STEP_Q_W'(sum[ROUND_W]);
+        d_step[neighbor] = d_quotient[neighbor] + STEP_Q_W'(sum[ROUND_W]);
       end
     end
   end
@@ -413,16 +455,16 @@ module lms_engine
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else if (!issue_valid || issue_leave) begin
-      issue_valid <= s4_valid && s4_move;
+      issue_valid <= d_valid && d_move;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s4_valid && s4_move) begin
-      issue_pair <= s4_pair;
-      lms_row    <= s4_row;
+    if (d_valid && d_move) begin
+      issue_pair <= d_pair;
+      lms_row    <= d_row;
       for (int neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin
-        lms_q[STEP_Q_W*neighbor +: STEP_Q_W] <= s4_step[neighbor];
+        lms_q[STEP_Q_W*neighbor +: STEP_Q_W] <= d_step[neighbor];
       end
     end
   end
@@ -463,7 +505,18 @@ module lms_engine
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) (|lms_push) |-> (!stale && !hold));
-  assert property (@(posedge clk) disable iff (!rst_n) (s4_valid && !s4_move) |-> !s3_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|lms_push) |-> (!stale && !hold));
+  // The operand registers change only when no later phase still selects from them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> (!ph_valid || (ph_last && !stall)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ph_valid |-> (int'(ph_index) < PHASES));
+  // Lane results never overwrite an update that waits in the dither stage.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b_write |-> !(d_valid && !d_move));
+  // The dither is read only once every earlier update of the same pair has left issue.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (d_valid && d_move && issue_valid)
+                   |-> (issue_leave && !(issue_push && (issue_pair == d_pair))));
+  // Lane results of one update arrive in phase order.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (b_write && !b_last) |=> (b_valid && (b_index == $past(b_index) + 2'd1)));
 
 endmodule

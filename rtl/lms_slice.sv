@@ -254,9 +254,9 @@ module lms_slice
   assign busy        = lms_held || s0_valid || s1_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) lms_push |-> !lms_held);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lms_push |-> !lms_held);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    take_lms |-> ((state == BANK_EQUAL) || (state == BANK_NEWER)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(sh_rd_next && sh_wr_next));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sh_rd_next && sh_wr_next));
 
 endmodule

@@ -119,6 +119,7 @@ module part_config
   );
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(pcfg_start && (request || request_pending)));
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+                   !(pcfg_start && (request || request_pending)));
 
 endmodule

@@ -287,6 +287,6 @@ module reg_file
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) acc_start |-> (access == ST_IDLE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) acc_start |-> (access == ST_IDLE));
 
 endmodule

@@ -206,6 +206,6 @@ module reg_port
   end
 
   // CHECKS
-  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) !cfg_ack |-> (cfg_rdata == 32'd0));
+  assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1) !cfg_ack |-> (cfg_rdata == 32'd0));
 
 endmodule

@@ -104,6 +104,6 @@ module set_fifo
   // CHECKS
   // The write side comes out of a reset pipeline that is unknown until pix_clk has run a few cycles.
   assert property (@(posedge pix_clk) disable iff (write_rst_n !== 1'b1) !(set_write && fifo_full));
-  assert property (@(posedge core_clk) disable iff (!read_rst_n) !(set_pop && !set_ready));
+  assert property (@(posedge core_clk) disable iff (read_rst_n !== 1'b1) !(set_pop && !set_ready));
 
 endmodule

@@ -178,7 +178,7 @@ module update_offer
 
   // CHECKS
   // The beam of an offer reaches the operand registers before the next pass arms another.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
                    !(learn_pass && (|blank) && armed && !operand_match));
 
 endmodule

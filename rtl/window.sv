@@ -82,7 +82,7 @@ module window
 
   // CHECKS
   // Passes start at least BEAMS cycles apart.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
                    !(set_start && (start_delayed || (pass_active && operand_beam < 4'(BEAMS - 2)))));
 
 endmodule

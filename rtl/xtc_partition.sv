@@ -227,6 +227,9 @@ module xtc_partition
 
   // SCAN
   // Chains are stitched after placement.
-  assign scan_out = '0;
+  logic unused_scan;
+
+  assign scan_out    = '0;
+  assign unused_scan = scan_en ^ (^scan_in);
 
 endmodule

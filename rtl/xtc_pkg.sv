@@ -2,7 +2,7 @@
 package xtc_pkg;
 
   // SIZING
-  localparam int TAPS      = 7;
+  localparam int TAPS      = 9;
   localparam int HALF      = (TAPS - 1) / 2;
   localparam int BEAMS     = 16;              // beams per partition
   localparam int GROUPS    = 4;
