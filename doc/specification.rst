@@ -71,15 +71,16 @@ block gives
 
    y[b] = sat22( (sum over k = -H..H of c[b][k] * x[b+k] + 32) >>> 6 )
 
-The sum is formed exactly (30 bits at seven taps), the shift is arithmetic and
+The sum is formed exactly (32 bits at nine taps), the shift is arithmetic and
 sat22 clamps to the range -2^21 to 2^21 - 1. Beams below 0 and above 63 of the
 block, and the beams of a group that is not taking part in a pass, read as
-zero. The three pixels next to each partition edge come from the neighboring
+zero. The H pixels next to each partition edge come from the neighboring
 partition over the halo buses.
 
-TAPS is a package parameter, planned at 7 and accepted from 5 to 9. It sets
-the multipliers, the row width and the LMS slices and leaves the throughput
-unchanged.
+TAPS is a package parameter, accepted from 5 to 9 and set to 9, which comes
+nearest the planned size (doc/sizing.rst). It sets the multipliers, the row
+width and the LMS slices and leaves the throughput unchanged. At nine taps a
+row holds 117 bits and each halo bus four pixels.
 
 Coefficient rows
 ~~~~~~~~~~~~~~~~
@@ -192,7 +193,10 @@ Each partition has a queue of two offers. An offer that finds its queue full,
 or that is taken from the queue in OLDER or RESTORE, is dropped and counted in
 LMS_DROPPED. The engine takes at most one offer every four cycles, in
 round-robin order over the partitions, and the lms_slice of that pair carries
-out the read-modify-write of the shadow row. A written update adds one to
+out the read-modify-write of the shadow row. The engine forms the 2H steps
+of an offer on two shared multipliers, two taps per cycle, so an update is
+written a few cycles after it is taken; nothing in the specification depends
+on that delay. A written update adds one to
 LMS_APPLIED and makes the state NEWER.
 
 The slice reads the row in one cycle, forms the new row in the next cycle and
@@ -360,8 +364,8 @@ partition  dark_subtract  sample minus dark offset, 13-bit signed
 partition  integrator     sums eight valid samples per beam, restarts on adc_sof
 partition  set_fifo       Gray-pointer FIFO of four 257-bit sets
 partition  window         set register, halo and the 2H+16 pixel shift register
-partition  unmixer        TAPS multipliers of 16 x 12 bits, adder tree, rounding
-                          and saturation
+partition  unmixer        TAPS products of 16 x 12 bits in carry-save form, adder
+                          tree, rounding and saturation
 partition  update_offer   rotation pointer and the offer of one blanked beam
 partition  part_config    dark offsets and enable, crossed into pix_clk
 top        reg_port       request/acknowledge port in reg_clk, crossed to core_clk
@@ -370,7 +374,8 @@ top        reg_file       control, status, counters, indirect access to offsets
 top        frame_ctrl     starts passes, checks frame starts, swaps banks, runs the
                           copy
 top        bank_ctrl x4   address, write data and row mux of one bank pair
-top        lms_engine     offer queues, step products, dither, issue
+top        lms_engine     offer queues, step products on two shared multipliers,
+                          dither, issue
 top        lms_slice x4   read-modify-write of one pair: add, saturate, same-row
                           forward, parity
 top        seq_input      registers the scan sequencer inputs
