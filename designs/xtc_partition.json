@@ -72,7 +72,8 @@
       "+test=realign +seed=8",
       "+test=edges +seed=9",
       "+test=dither +seed=10",
-      "+test=core_reset +seed=11"
+      "+test=core_reset +seed=11",
+      "+test=joins +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

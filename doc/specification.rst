@@ -226,14 +226,19 @@ Each cycle frame_ctrl looks at the heads of the FIFOs:
   to this pass.
 - If every included group has a head and the frame-start flags disagree, or
   one included group has had a head for 36 cycles while another has none,
-  one frame is lost. FRAMES_LOST counts it. Every included group that has a
-  head then discards sets up to its next frame start, and a group that had
-  no head leaves the included set.
+  one frame is lost. FRAMES_LOST counts it once. Every included group that
+  has a head then discards that head, whether it is a frame start or not,
+  and every later set up to its next frame start. A group that had no head
+  leaves the included set. The included groups then start together at the
+  next frame start, so a missing adc_sof in one group loses that frame in
+  every group and nothing else.
 - A group that is enabled and out of reset but not included discards every
   head that is not a frame start, and holds a frame-start head. It joins at
   the first frame-start pass at which it holds a frame-start head. If it
-  holds a frame start while a pass of other sets starts, its head is
-  discarded.
+  holds a frame start while a pass of other sets starts, or has held it for
+  36 cycles without joining, its head is discarded. The second rule keeps a
+  group whose frame start arrives after the others' last pass of a frame
+  from joining the next frame with the previous frame's sets.
 - When no group is included, the groups wait until every enabled group that
   is out of reset holds a frame-start head, or until one has held it for 36
   cycles, and those that hold one start a frame-start pass and join.
