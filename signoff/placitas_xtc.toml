@@ -34,13 +34,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into chains after placement"
 
-# PORT BUDGETS IN SHIFT MODE, AND DRIVERS
-[[timing.port]]
-name = "adc*"
-modes = ["shift"]
-input_ns = [0.1, 0.9]
-against = "pin"
-
+# SCAN PORT BUDGETS, AND DRIVERS
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
