@@ -85,9 +85,12 @@ module frame_ctrl
   logic [GROUPS-1:0]       pass_pop;
   logic [GROUPS-1:0]       discard;
   logic [GROUPS-1:0]       pop_next;
+  logic [GROUPS-1:0]       flush_next;
 
   logic [GROUPS-1:0]       resync;
   logic [GROUPS-1:0]       missed;         // a candidate held a frame start as other sets started
+  logic [GROUPS-1:0]       flush;          // heads of a lost frame, dropped in this cycle
+  logic [GROUPS-1:0]       skip;           // heads popped or flushed, not looked at
   logic [AGE_W-1:0]        age [GROUPS];
   logic                    pending;
   logic                    quiet;
@@ -100,10 +103,11 @@ module frame_ctrl
 
   // GROUP VIEW
   // A head is not looked at in the cycle of its pop, because set_ready still shows the popped head.
+  // The heads of a lost frame are hidden the same way in the cycle before their pop.
   assign restore    = (state == BANK_RESTORE);
   assign live       = group_en & pix_up;
   assign member     = included & live;
-  assign head       = set_ready & ~set_pop;
+  assign head       = set_ready & ~skip;
   assign pass_head  = head & ~(resync & ~set_sof);
   assign candidate  = live & ~member & {GROUPS{!restore}};
   assign candidate_sof = candidate & head & set_sof;
@@ -136,7 +140,8 @@ module frame_ctrl
   assign learn            = lms_en && ((kind_q == 2'd1) || (kind_q == 2'd2));
 
   // POPS
-  // A discard never shares a cycle with set_start, which would load the discarded set.
+  // A discard never shares a cycle with set_start, which would load the discarded set. The heads of
+  // a lost frame are dropped one cycle after the loss, so that the loss stays off the pop registers.
   always_comb begin
     pass_pop = '0;
     if (frame_start_pass) begin
@@ -146,10 +151,15 @@ module frame_ctrl
     end
   end
 
-  assign discard  = head & ({GROUPS{restore}}
-                            | ~live
-                            | (candidate & (~set_sof | missed))
-                            | (member & resync & ~set_sof));
+  assign flush_next = {GROUPS{lost}} & member & pass_head;
+
+  // A waiting group drops a frame start held for 36 cycles only while some group is included,
+  // because with none included that frame start is joined instead.
+  assign discard  = (flush & set_ready)
+                    | (head & ({GROUPS{restore}}
+                               | ~live
+                               | (candidate & (~set_sof | missed | ({GROUPS{any_member}} & aged)))
+                               | (member & resync & ~set_sof)));
   assign pop_next = start ? pass_pop : discard;
 
   // GROUP STATE
@@ -158,6 +168,8 @@ module frame_ctrl
       included <= '0;
       resync   <= '0;
       missed   <= '0;
+      flush    <= '0;
+      skip     <= '0;
     end else begin
       if (restore) begin
         included <= '0;
@@ -166,8 +178,8 @@ module frame_ctrl
         included <= member | candidate_sof;
         resync   <= '0;
       end else if (lost) begin
-        included <= member & pass_head;
-        resync   <= member & pass_head;
+        included <= flush_next;
+        resync   <= flush_next;
       end else begin
         included <= member;
         resync   <= resync & member;
@@ -178,6 +190,9 @@ module frame_ctrl
       end else begin
         missed <= missed & candidate & ~pop_next;
       end
+
+      flush <= flush_next;
+      skip  <= pop_next | flush_next;
     end
   end
 
@@ -185,7 +200,7 @@ module frame_ctrl
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         age[group] <= '0;
-      end else if (!held[group] || start || lost) begin
+      end else if (!held[group] || start) begin
         age[group] <= '0;
       end else if (age[group] != '1) begin
         age[group] <= age[group] + AGE_W'(1);
@@ -327,5 +342,6 @@ module frame_ctrl
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|shadow_write) |-> !swap);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_rd_next |-> !pass_rd_next);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) restore |-> !start);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|flush) |-> !start);
 
 endmodule
