@@ -90,3 +90,27 @@ lms_q.
 The pix_clk paths meet. The ADC capture has 0.7 ps to spare under ideal
 clocks, and the capture insertion of at least 100 ps adds to that in the
 layout.
+
+Chosen setting
+--------------
+
+TAPS is set to 9, which brings the partitions nearest their estimate. The
+engine was then rebuilt to form the steps of an update on two multipliers
+shared over the four cycles between takes, since it issues at most one row
+in four cycles. Synthesis of the committed RTL at TAPS = 9:
+
+========= ======= ======= ============ =========================
+Level     Cells   Flops   Area (um2)   Engine cells (hierarchy)
+========= ======= ======= ============ =========================
+partition 14,785  3,652   2,297
+top       24,737  4,640   3,416        11,181 (19,718 before)
+========= ======= ======= ============ =========================
+
+The four partitions and the top then hold about 83,900 cells together
+against 114,000 planned. We correct the planned size to 15,000 cells for a
+partition and 25,000 for the top: the partition's estimate counted more
+logic than sixteen beams need, and the top's left out the two offer queues
+of each partition (1,264 flops) and the slices' read-modify-write rows. No
+function was added or removed to move the counts. The top's count stays
+under the sign-off ceiling of 28,000 cells, while the ceiling of 50,000 for
+a partition is far from binding.

@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+Placitas-XTC is delivered as one hardened block, ``placitas_xtc``, which the
+chip places four times for its 256 beams. These notes give what chip
+integration needs beyond the interface document (doc/interface.rst).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into build/handoff/:
+
+============================ =====================================================
+View                         Content
+============================ =====================================================
+placitas_xtc.gds             the block with its four partitions; the banks are
+                             fakeram_256x128 abstracts with no layout of their own
+placitas_xtc.lef             abstract for the chip's floorplan, pins on M4 to M7
+placitas_xtc_{ss,tt,ff}.lib  timing views, one session a corner
+placitas_xtc.v               the final netlist
+placitas_xtc_{ss,ff}.spef    parasitics of the final layout
+placitas_xtc.func.sdc,       the constraints by mode, with the scan ports
+placitas_xtc.shift.sdc
+============================ =====================================================
+
+The timing views are written from the constraints without their driving
+cells, so the chip's own drivers are counted once. Figures from views of a
+layout that has not signed off are estimates.
+
+Clocks and resets
+-----------------
+
+core_clk and reg_clk enter from the north edge, each pix_clkG from the south
+edge over its partition. They are asynchronous to each other. The four
+pix_clk sources must run at the same average frequency, because the set
+FIFOs absorb phase but not a lasting frequency offset.
+
+Each reset is active low and asynchronous at its pin. It must stay low for at
+least 40 ns with every clock of its domain running, because every register
+is reset synchronously behind a two-stage synchronizer.
+
+The block's own core_clk insertion counts into the chip's clock budget: at
+most 595 ps at SS from the pin to any register of either level, with the
+bank clock pins scheduled early as doc/skew_schedule.rst gives.
+
+Pins
+----
+
+The south edge holds, west to east, ADC group 0, group 1, the four pixel
+streams, group 2, the sequencer inputs and group 3, in the order that the
+detector receiver and the image assembler use. Each group's pins stand
+directly over its partition's capture registers. The north edge holds the
+clocks, resets, register port and scan. The exact coordinates are in the LEF.
+
+Power
+-----
+
+The block's grid runs to M7 and takes supply from the chip's M8 and M9 over
+M7 straps at a 5.4 um pitch. The static drop budget is 1.5% at the top and
+1.0% inside each partition, within the 2.5% per rail of the specification,
+with 4 mW for each bank.
+
+Scan
+----
+
+The block has 19 chains: four through each partition (pix_clk rising edge,
+pix_clk falling edge, two of core_clk) and three in the top (two of core_clk,
+one of reg_clk). Shift runs at 100 MHz on every clock pin with scan_en high.
+The chains use scan flops with an inverting scan output, so a pattern comes
+out inverted after an odd number of inversions along a chain. The scan
+shift simulation (``make scan-sim``) gives each chain's length and inversion
+count.
