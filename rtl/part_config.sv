@@ -83,11 +83,18 @@ module part_config
   // OFFSETS
   // pcfg_we, pcfg_beam and pcfg_wdata are held by the core side until pcfg_done, so they are read here
   // without synchronizers.
+  // Each beam is written through a constant slice and its own compare. A write to a variable
+  // part-select is lowered by synthesis to a shift by a negative offset, which not every simulator of
+  // the written netlist takes the same way.
   always_ff @(posedge pix_clk) begin
     if (!pix_rst_n) begin
       offsets <= '0;
     end else if (request_pix && !acknowledge && pcfg_we) begin
-      offsets[SAMPLE_W*pcfg_beam +: SAMPLE_W] <= pcfg_wdata;
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        if (pcfg_beam == 4'(beam)) begin
+          offsets[SAMPLE_W*beam +: SAMPLE_W] <= pcfg_wdata;
+        end
+      end
     end
   end
 
