@@ -23,11 +23,19 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # ADC GROUPS, PIX_CLKG AT THE PIN
-# Data are valid 0.90 to 2.10 ns after the rising edge at the pin and are taken on the falling edge
+# Data are valid 0.90 to 2.10 ns after the rising edge at the pin and are taken on the falling edge.
+# In shift mode the same window counts from the mean arrival, as every other port does there,
+# since the receiver's source-synchronous timing applies only in functional mode.
+source /opt/signoff/sdc.tcl
 foreach group {0 1 2 3} {
   set adc [get_ports [list adc${group}_data* adc${group}_valid adc${group}_sof]]
-  set_input_delay -clock pix_clk$group -max 900 $adc
-  set_input_delay -clock pix_clk$group -min 100 $adc
+  if {$adc_against_pin} {
+    set outside [list -clock pix_clk$group]
+  } else {
+    set outside [at_mean_arrival pix_clk$group]
+  }
+  set_input_delay {*}$outside -max 900 $adc
+  set_input_delay {*}$outside -min 100 $adc
 }
 
 # SCAN SEQUENCER AND PIXEL STREAMS, CORE_CLK

@@ -10,6 +10,7 @@ foreach group {0 1 2 3} {
 # MODE
 # Functional mode: the flops take their data inputs, never the scan inputs
 set_case_analysis 0 [get_ports scan_en]
+set adc_against_pin 1
 set scan_budget 300
 
 source [file join [file dirname [info script]] placitas_xtc.common.sdc]

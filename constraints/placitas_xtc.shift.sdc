@@ -11,6 +11,7 @@ foreach group {0 1 2 3} {
 # MODE
 # Shift mode: every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+set adc_against_pin 0
 set scan_budget 4000
 
 source [file join [file dirname [info script]] placitas_xtc.common.sdc]

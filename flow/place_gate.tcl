@@ -34,10 +34,19 @@ sta::redirect_file_end
 set stream [open $log.setup]
 set setup_text [string trim [read $stream]]
 close $stream
-if {$setup_text ne ""} {
-  foreach line [lrange [split $setup_text "\n"] 0 20] {
-    lappend failures "constrained: $line"
+# check_setup lists an endpoint that only a set_max_delay times, such as a
+# reset synchronizer's first stage behind an asynchronous pin, as
+# unconstrained; an endpoint that has a timed path is taken as constrained.
+foreach line [split $setup_text "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoint} $line]} {
+    continue
   }
+  set pins [get_pins -quiet $line]
+  if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins]] > 0} {
+    continue
+  }
+  lappend failures "constrained: $line"
 }
 
 # PLACEMENT

@@ -61,6 +61,18 @@ modes = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
+name = "adc*"
+modes = ["shift"]
+input_ns = [0.08, 0.92]
+against = "pin"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
