@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $NUM_CORES
+
+# READ DESIGN
+# Both modes are timed at the slow and the fast corner, so that hold repair
+# also sees the scan shift paths, which the functional mode hides behind its
+# case analysis on scan_en.
+set FAST_LIB_FILES [string map {_SS_ _FF_} $LIB_FILES]
+foreach lib [concat $LIB_FILES $FAST_LIB_FILES] { read_liberty $lib }
+read_db $::env(RESULTS_DIR)/4_place.odb
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+define_scene func_ss -mode func -liberty $LIB_FILES
+define_scene func_ff -mode func -liberty $FAST_LIB_FILES
+define_scene shift_ss -mode shift -liberty $LIB_FILES
+define_scene shift_ff -mode shift -liberty $FAST_LIB_FILES
+set_mode func
+set block [ord::get_db_block]
+
+# TIMING SETUP
+source $PLATFORM_DIR/setRC.tcl
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+  -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own at its pin, so that the
+# outside sees one known load and drive whatever logic stands behind it.
+# The clock pins are left to the trees, and scan_en already drives its own.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# CLOCK TREES
+# Both trees are balanced, to the one arrival that the port budgets count
+# from. CTS_ARGS carries the router's own bounds on skew.
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER {*}$cts_args
+report_cts
+
+# CAPTURE OFFSET
+# The ADC capture registers sit next to the pix_clk pin and come out of a
+# balanced tree with the least room over their planned insertion. Their
+# pins on each leaf net get a buffer of their own, which clocks them later
+# than the rest of the tree.
+set CAPTURE_BUFFER BUFx4_ASAP7_75t_L
+set capture_pins {}
+foreach pin [all_registers -fall_clock pix_clk -clock_pins] {
+  dict lappend capture_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+dict for {net pins} $capture_pins {
+  insert_buffer -buffer_cell $CAPTURE_BUFFER -load_pins [get_pins $pins] \
+    -buffer_name capture_clock_buf -net_name capture_clock
+}
+puts "Capture offset: [dict size $capture_pins] buffers"
+detailed_placement
+
+# Port budgets count from the registers' mean arrival once the tree stands,
+# so the tree's wires are estimated before the constraints are read again,
+# and once more after them for the output loads.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+set_mode func
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Hold is repaired to 10 ps. Sign-off extracts the wires afresh, and flat
+# timing at the top reads hold inside the block some 5 ps worse than the
+# block alone, so the margin covers both.
+set SETUP_MARGIN 10
+set HOLD_MARGIN 10
+repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
+
+set before_hold {}
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+repair_timing -hold -hold_margin $HOLD_MARGIN
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells $inst }
+}
+
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+source [file join [file dirname [info script]] clock_report.tcl]
+estimate_parasitics -placement
+set plan_failures [report_clock_trees func_ss func_ff]
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  puts "Scene $scene:"
+  report_checks -scenes $scene -path_delay max -format end -group_path_count 3
+  report_checks -scenes $scene -path_delay min -format end -group_path_count 3
+}
+report_checks -scenes func_ss -path_delay max -fields {slew cap input_pins fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+set hold_area 0.0
+foreach inst $hold_cells {
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight]}]
+}
+set HOLD_AREA_LIMIT 10.0             ;# percent of the cell area
+set dbu [$block getDbUnitsPerMicron]
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "Hold cells %d, %.1f um2, %.1f%% of %.1f um2 of cells" [llength $hold_cells] \
+  [expr {$hold_area / $dbu / $dbu}] $hold_share [expr {$cell_area / $dbu / $dbu}]]
+if {$hold_share >= $HOLD_AREA_LIMIT} {
+  lappend plan_failures "hold cells take [format %.1f $hold_share]% of the cell area"
+}
+
+if {[llength $plan_failures]} {
+  error "clock tree stage off plan: [join $plan_failures {; }]"
+}
+
+# SAVE
+write_db $::env(RESULTS_DIR)/5_cts.odb
+write_def $::env(RESULTS_DIR)/5_cts.def
