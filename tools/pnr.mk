@@ -1,19 +1,33 @@
 PART := build/xtc_partition
 PART_FLOW := flow/partition
 PART_SDC := constraints/xtc_partition.func.sdc
+PART_SHIFT_SDC := constraints/xtc_partition.shift.sdc
 PART_SDC_ALL := $(wildcard constraints/xtc_partition.*.sdc)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+PART_CORNERS := ss tt ff
+PART_VIEWS := $(PART)/views/xtc_partition.lef $(foreach corner,$(PART_CORNERS),$(PART)/views/xtc_partition_$(corner).lib)
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it
+PART_CTS_ARGS := -max_skew 30
 
 PART_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART) \
-  SYNTH_NETLIST_FILES=$(PART)/synth.v SDC_FILE=$(PART_SDC)
+  SYNTH_NETLIST_FILES=$(PART)/synth.v SDC_FILE=$(PART_SDC) SDC_SHIFT_FILE=$(PART_SHIFT_SDC) \
+  CTS_ARGS="$(PART_CTS_ARGS)"
 
-.PHONY: floorplan-partition place-partition picture-partition check-partition views-partition FORCE
+.PHONY: floorplan-partition place-partition picture-partition check-partition FORCE
+.PHONY: cts-partition route-partition final-partition gds-partition views-partition
 
 floorplan-partition: $(PART)/1_floorplan.odb
 place-partition: $(PART)/4_place.odb
 picture-partition: $(PART)/4_place.png
 check-partition: $(PART)/check_floorplan.log
-views-partition: $(PART)/views/xtc_partition.lef
+cts-partition: $(PART)/5_cts.odb
+route-partition: $(PART)/6_route.odb
+final-partition: $(PART)/final.odb
+gds-partition: $(PART)/final.gds
+views-partition: $(PART_VIEWS)
 
 # INPUT CONTENT
 # Each stage depends on a list of its inputs' checksums, which is rewritten
@@ -44,7 +58,18 @@ $(PART)/picture.sum: $(PART)/4_place.def $(PART_FLOW)/picture.tcl FORCE
 	$(part_checksums)
 $(PART)/check.sum: $(PART)/4_place.def flow/check_floorplan.tcl $(PART_FLOW)/settings.tcl FORCE
 	$(part_checksums)
-$(PART)/views.sum: $(PART)/4_place.odb $(PART_FLOW)/views.tcl $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
+$(PART)/5_cts.sum: $(PART)/4_place.odb $(PART_FLOW)/5_cts.tcl $(PART_FLOW)/clock_report.tcl \
+  $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
+	$(part_checksums)
+$(PART)/6_route.sum: $(PART)/5_cts.odb $(PART_FLOW)/6_route.tcl $(PART_FLOW)/clock_report.tcl \
+  $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
+	$(part_checksums)
+$(PART)/7_finish.sum: $(PART)/6_route.odb $(PART_FLOW)/7_finish.tcl $(PART_FLOW)/clock_report.tcl \
+  $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
+	$(part_checksums)
+$(PART)/gds.sum: $(PART)/final.def flow/gds_merge.py FORCE
+	$(part_checksums)
+$(PART)/views.sum: $(PART)/final.odb $(PART)/final.spef $(PART_FLOW)/views.tcl $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
 	$(part_checksums)
 
 # STAGES
@@ -61,6 +86,24 @@ $(PART)/4_place.odb $(PART)/4_place.def &: $(PART)/4_place.sum
 	$(call part_stage,4_place)
 	@grep -E "^(tns|wns) max|^Design area|capture insertion|Percentage drop" $(PART)/logs/4_place.log
 
+$(PART)/5_cts.odb $(PART)/5_cts.def &: $(PART)/5_cts.sum
+	$(call part_stage,5_cts)
+	@grep -E "^worst slack|^Hold cells|^Capture offset|spread of|pix_clk +fall" $(PART)/logs/5_cts.log | tail -n 9
+
+$(PART)/6_route.odb $(PART)/6_route.def &: $(PART)/6_route.sum
+	$(call part_stage,6_route)
+	@grep -E "^worst slack|^tns|^Global route overflow|^Router markers" $(PART)/logs/6_route.log | tail -n 6
+
+$(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.spef &: $(PART)/7_finish.sum
+	$(call part_stage,7_finish)
+	@grep -E "^worst slack|^tns|^Design area" $(PART)/logs/7_finish.log
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cells' layouts
+$(PART)/final.gds: $(PART)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(PART)/final.def $@ > $(PART)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(PART)/logs/gds.log; exit 1; }
+
 # PICTURE AND CHECK
 # Pictures are drawn by OpenROAD, which reads the DEF, not the router's database
 $(PART)/4_place.png: $(PART)/picture.sum
@@ -76,7 +119,18 @@ $(PART)/check_floorplan.log: $(PART)/check.sum
 	@mv $@.run $@
 
 # VIEWS FOR THE TOP
-# One session a corner; the SDC is read without its driving cells
+# One session a corner; the SDC is read without its driving cells, and the abstract comes with the slow view
+define part_view
+	@mkdir -p $(PART)/logs $(PART)/views
+	$(PART_ENV) VIEW_CORNER=$(1) $(PNR) -exit $(PART_FLOW)/views.tcl > $(PART)/logs/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(PART)/logs/views_$(1).log; exit 1; }
+endef
+
 $(PART)/views/xtc_partition.lef $(PART)/views/xtc_partition_ss.lib &: $(PART)/views.sum
-	@mkdir -p $(PART)/views
-	$(call part_stage,views)
+	$(call part_view,ss)
+
+$(PART)/views/xtc_partition_tt.lib: $(PART)/views.sum
+	$(call part_view,tt)
+
+$(PART)/views/xtc_partition_ff.lib: $(PART)/views.sum
+	$(call part_view,ff)
