@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+set_thread_count $NUM_CORES
+
+# READ DESIGN
+set FAST_LIB_FILES [string map {_SS_ _FF_} $LIB_FILES]
+set FAST_ADDITIONAL_LIBS $::env(ADDITIONAL_FAST_LIBS)
+foreach lib [concat $LIB_FILES $ADDITIONAL_LIBS $FAST_LIB_FILES] { read_liberty $lib }
+foreach lib $FAST_ADDITIONAL_LIBS {
+  if {$lib ni $ADDITIONAL_LIBS} { read_liberty $lib }
+}
+read_db $::env(RESULTS_DIR)/6_route.odb
+set_mode shift
+set_mode func
+define_scene func_ss -mode func -liberty [concat $LIB_FILES $ADDITIONAL_LIBS]
+define_scene func_ff -mode func -liberty [concat $FAST_LIB_FILES $FAST_ADDITIONAL_LIBS]
+define_scene shift_ss -mode shift -liberty [concat $LIB_FILES $ADDITIONAL_LIBS]
+define_scene shift_ff -mode shift -liberty [concat $FAST_LIB_FILES $FAST_ADDITIONAL_LIBS]
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+set_mode func
+set PARTITION_VIEWS [dict create \
+  func_ss [lsearch -inline -glob $ADDITIONAL_LIBS *$PARTITION_MASTER*] \
+  func_ff [lsearch -inline -glob $FAST_ADDITIONAL_LIBS *$PARTITION_MASTER*]]
+source $PLATFORM_DIR/setRC.tcl
+
+# FILL
+# Plain fillers of each threshold flavour, which the filler picks by the
+# cells beside a gap. No decap metal comes near the routed wires.
+set FILL_CELLS [concat {*}[lmap vt $VT_LIST {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+# FINAL LAYOUT
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $::env(RESULTS_DIR)/final.v
+
+# FINAL TIMING
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
+foreach scene {func_ss func_ff} {
+  report_core_clock $scene [dict get $PARTITION_VIEWS $scene]
+  report_pixel_clocks $scene [dict get $PARTITION_VIEWS $scene]
+}
+report_design_area
+report_cell_usage
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  puts "Scene $scene:"
+  report_checks -scenes $scene -path_delay max -format end -group_path_count 3
+  report_checks -scenes $scene -path_delay min -format end -group_path_count 3
+}
+report_checks -scenes func_ss -path_delay max -fields {slew cap input_pins fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
