@@ -1,23 +1,35 @@
 TOP := build/placitas_xtc
 TOP_FLOW := flow/top
 TOP_SDC := constraints/placitas_xtc.func.sdc
+TOP_SHIFT_SDC := constraints/placitas_xtc.shift.sdc
 TOP_SDC_ALL := $(wildcard constraints/placitas_xtc.*.sdc)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BANK_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 PARTITION_LEF ?= build/xtc_partition/views/xtc_partition.lef
 PARTITION_LIB ?= build/xtc_partition/views/xtc_partition_ss.lib
+PARTITION_FAST_LIB ?= build/xtc_partition/views/xtc_partition_ff.lib
+PARTITION_GDS ?= build/xtc_partition/final.gds
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it
+TOP_CTS_ARGS := -max_skew 40
 
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
-  SYNTH_NETLIST_FILES=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) \
-  ADDITIONAL_LEFS="$(BANK_LEF) $(PARTITION_LEF)" ADDITIONAL_LIBS="$(BANK_LIB) $(PARTITION_LIB)"
+  SYNTH_NETLIST_FILES=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) SDC_SHIFT_FILE=$(TOP_SHIFT_SDC) \
+  ADDITIONAL_LEFS="$(BANK_LEF) $(PARTITION_LEF)" ADDITIONAL_LIBS="$(BANK_LIB) $(PARTITION_LIB)" \
+  ADDITIONAL_FAST_LIBS="$(BANK_LIB) $(PARTITION_FAST_LIB)" CTS_ARGS="$(TOP_CTS_ARGS)"
 
 .PHONY: floorplan-top place-top picture-top check-top FORCE
+.PHONY: cts-top route-top final-top gds-top
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/4_place.odb
 picture-top: $(TOP)/4_place.png
 check-top: $(TOP)/check_floorplan.log
+cts-top: $(TOP)/5_cts.odb
+route-top: $(TOP)/6_route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 # INPUT CONTENT
 # Each stage depends on a list of its inputs' checksums, which is rewritten
@@ -45,6 +57,17 @@ $(TOP)/3_scan_swap.sum: $(TOP)/2_pdn.odb $(TOP_FLOW)/3_scan_swap.tcl $(TOP_FLOW)
 $(TOP)/4_place.sum: $(TOP)/3_scan_swap.odb $(TOP_FLOW)/4_place.tcl $(TOP_FLOW)/settings.tcl \
   $(TOP_SDC_ALL) FORCE
 	$(top_checksums)
+$(TOP)/5_cts.sum: $(TOP)/4_place.odb $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(TOP_FLOW)/5_cts.tcl $(TOP_FLOW)/clocks.tcl \
+  flow/skew_schedule.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
+	$(top_checksums)
+$(TOP)/6_route.sum: $(TOP)/5_cts.odb $(TOP_FLOW)/6_route.tcl $(TOP_FLOW)/clocks.tcl \
+  $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
+	$(top_checksums)
+$(TOP)/7_finish.sum: $(TOP)/6_route.odb $(TOP_FLOW)/7_finish.tcl $(TOP_FLOW)/clocks.tcl \
+  $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
+	$(top_checksums)
+$(TOP)/gds.sum: $(TOP)/final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/gds_merge.py FORCE
+	$(top_checksums)
 $(TOP)/picture.sum: $(TOP)/4_place.def $(TOP_FLOW)/picture.tcl FORCE
 	$(top_checksums)
 $(TOP)/check.sum: $(TOP)/4_place.def flow/check_floorplan.tcl $(TOP_FLOW)/settings.tcl FORCE
@@ -63,6 +86,26 @@ $(TOP)/3_scan_swap.odb $(TOP)/3_scan_swap.def &: $(TOP)/3_scan_swap.sum
 $(TOP)/4_place.odb $(TOP)/4_place.def &: $(TOP)/4_place.sum
 	$(call top_stage,4_place)
 	@grep -E "^(tns|wns) max|^Design area|Percentage drop" $(TOP)/logs/4_place.log
+
+$(TOP)/5_cts.odb $(TOP)/5_cts.def &: $(TOP)/5_cts.sum
+	$(call top_stage,5_cts)
+	@grep -E "^Scheduled|both levels|^worst slack|^Hold cells" $(TOP)/logs/5_cts.log | tail -n 6
+
+$(TOP)/6_route.odb $(TOP)/6_route.def &: $(TOP)/6_route.sum
+	$(call top_stage,6_route)
+	@grep -E "^Global route overflow|^Router markers|both levels|^worst slack|^tns" $(TOP)/logs/6_route.log | tail -n 8
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/7_finish.sum
+	$(call top_stage,7_finish)
+	@grep -E "both levels|^worst slack|^tns|^Design area" $(TOP)/logs/7_finish.log | tail -n 6
+
+# GDS
+# The partition's own GDS fills its cell, and the banks, which the platform
+# gives no layout, stay empty cells
+$(TOP)/final.gds: $(TOP)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(TOP)/final.def $@ --macro-lef $(BANK_LEF) $(PARTITION_LEF) \
+	  --block-gds xtc_partition=$(PARTITION_GDS) --black-box fakeram_256x128 > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
 
 # PICTURE AND CHECK
 # Pictures are drawn by OpenROAD, which reads the DEF, not the router's database
