@@ -50,6 +50,23 @@ gate-partition: build/xtc_partition/4_place.def
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/place_gate.tcl > build/xtc_partition/place_gate.log 2>&1; \
 	  status=$$?; grep -E "^FAIL|place gate" build/xtc_partition/place_gate.log; exit $$status
 
+# FULL SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each
+# (partition first, since the top's levels check reads its run), then the
+# project's own checks. The sign-off command exits 0 on an open verdict, so
+# its report names what is still pending.
+.PHONY: signoff signoff-partition signoff-top own-checks
+signoff-partition: gds-partition views-partition
+	signoff run signoff/xtc_partition.toml -j $(THREADS)
+
+signoff-top: signoff-partition gds-top
+	signoff run signoff/placitas_xtc.toml -j $(SIGNOFF_CORES)
+
+own-checks: checks scan-sim sim-xcheck
+
+signoff: signoff-top
+	$(MAKE) own-checks
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

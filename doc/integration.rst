@@ -18,9 +18,11 @@ placitas_xtc.gds             the block with its four partitions; the banks are
 placitas_xtc.lef             abstract for the chip's floorplan, pins on M4 to M7
 placitas_xtc_{ss,tt,ff}.lib  timing views, one session a corner
 placitas_xtc.v               the final netlist
-placitas_xtc_{ss,ff}.spef    parasitics of the final layout
-placitas_xtc.func.sdc,       the constraints by mode, with the scan ports
-placitas_xtc.shift.sdc
+placitas_xtc.spef            parasitics of the final layout (ASAP7 has one set
+                             of extraction rules)
+placitas_xtc.*.sdc           the constraints by mode, with the scan ports; they
+                             read the sign-off command's helper for the mean
+                             clock arrival
 ============================ =====================================================
 
 The timing views are written from the constraints without their driving
