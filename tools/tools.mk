@@ -12,3 +12,4 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/checks.mk
 include tools/scan.mk
+include tools/handoff.mk
