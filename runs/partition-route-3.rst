@@ -7,8 +7,7 @@ fixes of partition-route-2: a buffer on every port, the crossing entries,
 and the capture offset built from buffers in the tree instead of a latency
 that only this router turns into skew. The floorplan grew with the netlist
 to a core of 66.5 x 66.7 um. The route closed without a marker, and the
-layout passed every layout, logic and timing check that was run but the port
-budgets of two port groups.
+whole sign-off run passed every check but the record of figures.
 
 Figures
 -------
@@ -31,7 +30,8 @@ Global route overflow               0, 31.6% of the tracks used
 Router markers                      0                                routing, drc and lvs passed
 Cell area, cells                    2,767.5 um2, 17,088 cells        62.9% of the core with taps
 Wire length                                                          84,652 um
-Static drop at placement            0.43% on VDD and VSS
+Static drop                         0.43% at placement (estimate)    0.068% (0.48 mV) at TT
+Power, workload at TT                                                5.47 mW, 1.57 mW of it clock
 =================================== ================================ ==============================
 
 The offset buffers give the capture registers 30 to 35 ps over the rest of
@@ -41,10 +41,8 @@ pix_clk, about what the latency of partition-route-2 asked for, and keep them
 Sign-off
 --------
 
-A run of the layout, logic and timing checks (``--only`` with all but the
-bench's) passed lock, design, placement, size, structure, grid, crossings,
-equiv, parasitics, electrical, corners, slack, rtl, lvs, routing, clocks,
-constrained, exceptions and drc. It failed two items of sdc:
+Three runs judged this layout. The first, of the layout, logic and timing
+checks alone (``--only``), passed all of them but two items of sdc:
 
 .. code-block:: text
 
@@ -53,20 +51,28 @@ constrained, exceptions and drc. It failed two items of sdc:
    fail input_delay/shift: adc_data[0], adc_data[100], adc_data[101] and 191 more:
         [0.01445, 0.8544] ns against the mean clock arrival at FF (min at most 0, max at least 0.3)
 
-Both come from the constraints against the budget entries, not from the
-layout. The functional SDC gives the scan outputs 300 ps where the catch-all
-budget asks for 400 ps, and the ADC budget, which is taken against the pin,
-is given for the functional mode only, so the shift mode holds the ADC inputs
-to the catch-all budget against the mean arrival.
+Both came from the budget entries of the sign-off configuration, not from
+the layout: the scan outputs had no functional entry, and the ADC entry,
+taken against the pin, held for the functional mode only. The entries were
+then given for every mode. The second run, of gatesim, power and ir once the
+bench built in time, passed all three. The third was a whole run on the same
+layout:
+
+.. code-block:: text
+
+   SIGNOFF FAIL xtc_partition (not signed off): 26 passed; failed: record;
+     not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   error run: runs/signoff.csv has no row for xtc_partition: run once with --record, and commit it
+
+Every check of the design passed, gatesim with 24 of 24 runs and the drop
+at 0.068%. The one failure is the record of figures, which no run has
+written yet.
 
 Open
 ----
 
-- The two sdc items above need a change of the constraints or of the budget
-  entries.
-- gatesim, power and ir were not judged on this layout. They build the whole
-  top's bench, which did not finish in an hour in partition-route-2, so the
-  drop is known only from the placement estimate.
+- The figures of this run are not recorded in the sign-off record, so the
+  check record fails until a run with ``--record`` is committed.
 - The hold slack after routing (9.6 ps in the flow, 10.1 ps at sign-off)
   sits at the 10 ps margin that was asked of the repair, because routing
   takes a few ps back. No repair runs on the routed wires yet.

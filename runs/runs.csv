@@ -1,6 +1,6 @@
 run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,notes
 partition-route-1,partition,0b17889-dirty,route,30.7,0,8.7,0,383,2478,14872,TAPS 7; router markers at the north and south pins where M5 straps reached the die edge; stopped before finish
 partition-route-2,partition,0b17889-dirty,final,24.9,0,8.3,0,0,2479,14874,TAPS 7; first whole sign-off: slack met (SS setup +32.6 ps; FF hold +9.2 ps); no port buffers; crossings unlisted; bench builds timed out
-partition-route-3,partition,a4e8497-dirty,final,23.2,0,9.6,0,0,2767.5,17088,TAPS 9; port buffers and capture offset buffers; sign-off of layout logic and timing passed but two sdc budget items; gatesim power and ir not judged
+partition-route-3,partition,a4e8497-dirty,final,23.2,0,9.6,0,0,2767.5,17088,TAPS 9; port buffers and capture offset buffers; whole sign-off: 26 checks passed and only record failed (no runs/signoff.csv row); gatesim 24 of 24; drop 0.068%
 top-route-1,top,,route,31.1,0,10.1,4975,,,33031,global route overflow over u_bank1_a and along the bank row; timing from placement estimates after repair; stopped before detailed routing
 top-route-2,top,,route,18.3,0,4.6,0,1,4457,33235,no tracks kept in reserve; one grid marker on M6 under u_part1; hold read at FF
