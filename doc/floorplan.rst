@@ -88,6 +88,11 @@ M5    vertical   0.216 um  1.728 um   one VDD and one VSS strap per pitch, on M5
 M6    horizontal 0.288 um  2.7 um     supply pins
 ===== ========== ========= ========== ============================================
 
+The M5 straps stop at the core edge. Run partition-route-1 had them run out
+to the die edge, where a quarter of the north and south pins, also on M5,
+lay on or against a strap and left 383 router markers that no routing could
+clear (runs/partition-route-1.rst).
+
 The drop is set by the rails between M5 straps, so the M5 pitch was chosen on
 the placed netlist. Each row below is the same placement with another grid,
 at SS (0.63 V) with one input toggle in ten cycles, fed along the M6 straps.
