@@ -8,6 +8,7 @@ module placitas_xtc_tb;
   localparam int  MODE_HIGH    = 2;
   localparam int  MODE_LOW     = 3;
   localparam int  MODE_IMPULSE = 4;
+  localparam int  MODE_SINGLE  = 5;   // const_level in the first sample of a set, zero after it
 
   localparam int  STYLE_NORMAL = 0;
   localparam int  STYLE_EDGE   = 1;
@@ -236,9 +237,10 @@ module placitas_xtc_tb;
   int        release_group = -1;        // pix reset released just before its frame
   real       delivered_ns = 0.0;
 
-  function automatic int sample_value(int mode, int g, int b);
+  function automatic int sample_value(int mode, int g, int b, int k);
     case (mode)
       MODE_CONST:   return const_level[g][b];
+      MODE_SINGLE:  return (k == 0) ? const_level[g][b] : 0;
       MODE_HIGH:    return 4095;
       MODE_LOW:     return 0;
       MODE_IMPULSE: return (b == impulse_beam[g]) ? 4095 : 0;
@@ -282,6 +284,7 @@ module placitas_xtc_tb;
     int        drain;
     int        gap;
     int        delay;
+    bit        sof_each;                // every set is a frame start
   } frame_request_t;
 
   frame_request_t frame_requests[$];
@@ -290,10 +293,10 @@ module placitas_xtc_tb;
 
   task automatic run_frame(int kind, int zone, bit [63:0] blank, int sets = 8,
                            int mode = MODE_RANDOM, int fly = 320, int drain = 100,
-                           int gap = 8, int delay = 4);
+                           int gap = 8, int delay = 4, bit sof_each = 0);
     int ticket = frames_posted;
     frames_posted++;
-    frame_requests.push_back('{kind, zone, blank, sets, mode, fly, drain, gap, delay});
+    frame_requests.push_back('{kind, zone, blank, sets, mode, fly, drain, gap, delay, sof_each});
     while (frames_done <= ticket) @(negedge core_clk);
   endtask
 
@@ -326,11 +329,11 @@ module placitas_xtc_tb;
           for (int k = 0; k < SET_SAMPLES; k++) begin
             adc_word_t word;
             word.cycle = cycle;
-            word.sof = (s == 0 && k == 0 && g != lose_sof_group);
+            word.sof = ((s == 0 || request.sof_each) && k == 0 && g != lose_sof_group);
             word.frame = id;
             word.index = s;
             for (int b = 0; b < BEAMS; b++)
-              word.data[12*b +: 12] = 12'(sample_value(request.mode, g, b));
+              word.data[12*b +: 12] = 12'(sample_value(request.mode, g, b, k));
             adc_stream[g].push_back(word);
             cycle++;
           end
@@ -769,6 +772,22 @@ module placitas_xtc_tb;
       reg_check(ADDR_STATUS);
     end
 
+    // A pix reset empties both sides of the group's FIFO
+    // The group is enabled alone and every set is a frame start, so a set left behind would start
+    // a pass of its own. In the second round of a group five sets follow its last reset.
+    for (int i = 0; i < 2 * GROUPS; i++) begin
+      int g = i % GROUPS;
+      enable(4'(1) << g);
+      run_frame(0, zone, 0, 5, MODE_RANDOM, 40, 100, 8, 4, 1);
+      assert_pix_reset(g);
+      #(50.0);
+      release_pix_reset(g);
+      core_cycles(150);
+      reg_check(ADDR_STATUS);
+    end
+    enable(4'hF);
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 40);
+
     // Register port reset alone
     next = frame_count;
     fork
@@ -928,6 +947,37 @@ module placitas_xtc_tb;
       reg_check(ADDR_STATUS);
     end
 
+    // A register port reset while an offset write waits for its group's pix reset
+    // The write lands once the group is up, and its acknowledge must not answer the read that
+    // the host starts after the reset.
+    begin
+      int        g = rnd_range(0, GROUPS - 1);
+      bit [15:0] addr = ADDR_DARK + g * BEAMS + rnd_range(0, BEAMS - 1);
+      bit [31:0] data = rnd_range(1, 4095);
+      assert_pix_reset(g);
+      @(posedge reg_clk);
+      #(REG_DELAY);
+      cfg_we = 1;
+      cfg_addr = addr;
+      cfg_wdata = data;
+      cfg_req = 1;
+      reg_cycles(8);
+      if (cfg_ack !== 1'b0) fail("an offset write is acknowledged while its group is in reset");
+      reg_rst_n = 0;
+      cfg_req = 0;
+      reg_cycles(4);
+      reg_rst_n = 1;
+      fork
+        reg_check(ADDR_ID);
+        begin
+          reg_cycles(12);
+          release_pix_reset(g);
+        end
+      join
+      model.write_ack(addr, data);
+      reg_check(addr);
+    end
+
     // A reset in each cycle of a transfer
     for (int k = 0; k < 14; k++) begin
       int now = model.cand[0].step;
@@ -980,6 +1030,58 @@ module placitas_xtc_tb;
           check_row(1, g, zone, b);
         end
     reg_check(ADDR_STATUS);
+    queue_overflow(zone);
+  endtask
+
+  // Offer queues overflow
+  // One group runs 27 cycles behind the others and is then disabled, which leaves their FIFOs
+  // full. Every set is a frame start, so the passes that follow back to back hold the slices
+  // through each spacing and the engine falls behind. Zero pixels leave every row unchanged
+  // whichever offers are dropped, but the dither generators no longer follow the model, so no
+  // update may follow in the same run.
+  task automatic queue_overflow(int zone);
+    int        late = rnd_range(0, GROUPS - 1);
+    bit [3:0]  others = 4'hF & ~(4'(1) << late);
+    bit [63:0] late_blank = 0;
+    bit [31:0] applied;
+    bit [31:0] dropped;
+    int        offers;
+    int        next;
+    for (int g = 0; g < GROUPS; g++) late_blank[g * BEAMS + rnd_range(12, 15)] = 1;
+    enable(4'hF, 1, 1);
+    model.settle();
+    reg_write(ADDR_LMS_APPLIED, 0);
+    reg_write(ADDR_LMS_DROPPED, 0);
+    late_group = late;
+    late_cycles = 12;
+    next = frame_count;
+    fork
+      run_frame(2, zone, late_blank, 30, MODE_LOW, 0, 100, 8, 4, 1);
+      begin
+        wait_scheduled(next);
+        wait_pix(late, frame_start_cycle + 3 + late_cycles + 6 * SET_SAMPLES);
+        loose_until[late] = $realtime + 400.0;
+        reg_write(ADDR_CTRL, {26'd0, 2'b11, others});
+      end
+    join
+    late_group = -1;
+    model.settle();
+    offers = model.cand[0].lms_applied + model.cand[0].lms_dropped;
+    reg_raw(0, ADDR_LMS_APPLIED, 0, applied);
+    reg_raw(0, ADDR_LMS_DROPPED, 0, dropped);
+    $display("offers %0d, applied %0d, dropped %0d", offers, applied, dropped);
+    if (applied + dropped != offers)
+      fail($sformatf("%0d offers, but %0d applied and %0d dropped", offers, applied, dropped));
+    if (dropped == 0) fail($sformatf("none of %0d offers found its queue full", offers));
+    foreach (model.cand[c]) begin
+      model.cand[c].lms_applied = applied;
+      model.cand[c].lms_dropped = dropped;
+    end
+    for (int g = 0; g < GROUPS; g++)
+      for (int b = 0; b < BEAMS; b++)
+        if (late_blank[g * BEAMS + b]) check_row(0, g, zone, b);
+    reg_check(ADDR_STATUS);
+    check_counters();
   endtask
 
   task automatic test_regload();
@@ -1007,6 +1109,16 @@ module placitas_xtc_tb;
     join
     run_frame(0, zone, 0, 6, MODE_RANDOM, 20);          // swap, OLDER
 
+    // Writes that have no effect are not held in OLDER
+    for (int i = 0; i < 2; i++) begin
+      bit [15:0] addr = (i == 0) ? coef_addr(1, g, zone, b, HALF)
+                                 : coef_addr(0, g, zone, b, rnd_range(TAPS, 15));
+      reg_write(addr, 1900);
+      if (host_ack - host_issue > 11.0 * REG_PERIOD)
+        fail($sformatf("a write of %h in OLDER took %0.1f ns", addr, host_ack - host_issue));
+    end
+    reg_check(coef_addr(1, g, zone, b, HALF));
+
     // A write in OLDER waits for the copy
     fork
       begin
@@ -1024,7 +1136,9 @@ module placitas_xtc_tb;
     reg_check(ADDR_STATUS);
     check_row(0, g, zone, b);
     check_row(1, g, zone, b);
+    shadow_reads(zone);                                 // bank B is the shadow
     run_frame(0, zone, 0, 6, MODE_RANDOM, 340);         // swap and copy
+    shadow_reads(zone);                                 // bank A is the shadow
 
     // LOAD_OPEN holds the swap
     enable(4'hF, 0, 1);
@@ -1107,6 +1221,16 @@ module placitas_xtc_tb;
     check_counters();
   endtask
 
+  // Shadow reads leave their row as it is, also after a write of another row has left its
+  // result in the slice
+  task automatic shadow_reads(int zone);
+    for (int g = 0; g < GROUPS; g++) begin
+      int b = rnd_range(0, BEAMS - 1);
+      reg_write(coef_addr(0, g, zone, (b + 1) % BEAMS, rnd_range(0, TAPS - 1)), rnd() & 32'hFFF);
+      check_row(0, g, zone, b);
+    end
+  endtask
+
   task automatic test_swap();
     int zone = rnd_range(0, 15);
     int g = rnd_range(0, GROUPS - 1);
@@ -1140,6 +1264,30 @@ module placitas_xtc_tb;
       run_frame(0, zone, 0, 6, MODE_RANDOM, 340);
       reg_check(ADDR_STATUS);
     end
+
+    // A write that reaches the slice while a frame-start pass waits for it
+    // The frame start moves by one pix_clk cycle against the write in each step, and the rounds
+    // differ by a quarter of a core_clk cycle. A write held back by the pass goes to the new
+    // shadow after the swap and must not stop the copy that it waits for.
+    for (int i = 0; i < 16; i++) begin
+      int round = i / 4;
+      int b = i;
+      reg_write(coef_addr(0, (g + 1) % GROUPS, zone, b, HALF), rnd_range(700, 1300));
+      @(posedge reg_clk);
+      fork
+        run_frame(0, zone, 0, 3, MODE_RANDOM, 360, 100, 8, 16 + i % 4 + 5 * round);
+        begin
+          reg_cycles(4 + round);
+          reg_write(coef_addr(0, g, zone, b, HALF), (i % 2) ? 2047 : 1);
+        end
+      join
+      check_row(1, g, zone, b);
+      check_row(0, g, zone, b);
+      reg_check(ADDR_STATUS);
+      $display("step %0d, outcome:%s", i, model.cand[0].story);
+      foreach (model.cand[c]) model.cand[c].story = "";
+    end
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 340);
 
     // Offers of the last sets of a frame around the next frame start
     enable(4'hF, 1);
@@ -1272,6 +1420,36 @@ module placitas_xtc_tb;
     reg_check(ADDR_STATUS);
     run_frame(0, zone, 0, 6, MODE_RANDOM, 60);
     reg_check(ADDR_STATUS);
+
+    // A waiting group drops a frame start that it holds for 36 cycles while the others are
+    // included. The first comes after the others' last pass, so only the limit removes it
+    // before the next frame, which it must not join with. The second comes 63 cycles before
+    // the others' and the third 20 cycles before, which joins.
+    reg_write(ADDR_CTRL, 32'hF & ~(32'd1 << late));
+    enable(4'hF);
+    late_group = late;
+    late_cycles = 26;
+    run_frame(0, zone, 0, 2, MODE_RANDOM, 60);
+    if (model.member[late] == MEMBER_IN)
+      fail($sformatf("group %0d joined with a frame start that came after the others' last pass", late));
+    late_group = -1;
+    reg_check(ADDR_STATUS);
+    run_frame(0, zone, 0, 4, MODE_RANDOM, 60);
+    if (model.member[late] != MEMBER_IN)
+      fail($sformatf("group %0d did not join at the frame after its dropped frame start", late));
+    reg_write(ADDR_CTRL, 32'hF & ~(32'd1 << late));
+    enable(4'hF);
+    late_group = late;
+    late_cycles = -25;
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 60, 100, 8, 40);
+    if (model.member[late] == MEMBER_IN)
+      fail($sformatf("group %0d joined with a frame start held for 63 cycles", late));
+    late_cycles = -6;
+    run_frame(0, zone, 0, 4, MODE_RANDOM, 60, 100, 8, 40);
+    if (model.member[late] != MEMBER_IN)
+      fail($sformatf("group %0d did not join with a frame start held for 20 cycles", late));
+    late_group = -1;
+    reg_check(ADDR_STATUS);
     check_counters();
   endtask
 
@@ -1292,12 +1470,20 @@ module placitas_xtc_tb;
       reg_write(ADDR_STEP, steps[i]);
       reg_check(ADDR_STEP);
     end
-    reg_write(coef_addr(0, 1, zone, 2, TAPS), 123);
-    reg_check(coef_addr(0, 1, zone, 2, TAPS));
-    reg_check(coef_addr(0, 1, zone, 2, 15));
-    reg_check(ADDR_STATUS);
-    reg_write(coef_addr(1, 1, zone, 2, HALF), 555);
-    reg_check(ADDR_STATUS);
+    // The active row is read first, where a stray request to the active bank would hang
+    for (int g = 0; g < GROUPS; g++) begin
+      check_row(0, g, zone, 2);
+      check_row(1, g, zone, 2);
+      for (int tap = TAPS; tap < 16; tap++) reg_write(coef_addr(0, g, zone, 2, tap), 32'h0AAA ^ tap);
+      reg_write(coef_addr(1, g, zone, 2, rnd_range(TAPS, 15)), 32'h0555);
+      reg_write(coef_addr(1, g, zone, 2, HALF), 555);
+      reg_write(coef_addr(1, g, zone, 2, rnd_range(0, TAPS - 1)), 32'h7FF);
+      check_row(1, g, zone, 2);
+      check_row(0, g, zone, 2);
+      reg_check(coef_addr(0, g, zone, 2, TAPS));
+      reg_check(coef_addr(1, g, zone, 2, 15));
+      reg_check(ADDR_STATUS);
+    end
 
     // Negative pixels in group 1, extreme coefficients everywhere
     for (int n = 0; n < BEAMS; n++) reg_write(ADDR_DARK + BEAMS + n, 4095);
@@ -1311,6 +1497,8 @@ module placitas_xtc_tb;
       for (int g = 0; g < GROUPS; g++) impulse_beam[g] = (i < 2) ? i * 15 : rnd_range(0, 15);
       run_frame(0, zone, 0, 3, MODE_IMPULSE, 60);
     end
+
+    step_limit(zone);
 
     // LMS into saturation, at the block edges and next to partition edges
     reg_write(ADDR_STEP, 0);
@@ -1340,6 +1528,31 @@ module placitas_xtc_tb;
     reg_check(ADDR_PARITY_ERRS);
     $display("rows read with a parity error: %0d", model.cand[0].parity_errs);
     check_counters();
+  endtask
+
+  // A step of exactly 4095 with a rounding carry stays 4095
+  // The first update of a partition rounds with D = 1. With the center tap at 64 and the other
+  // taps zero, e is x[b] = 43, and at s = 2 the neighbor x[b+1] = 381 gives
+  // (43 * 381 + 1) >>> 2 = 4096, which must not wrap to -4096 in 13 bits.
+  task automatic step_limit(int zone);
+    int        g = rnd_range(0, 2);
+    int        b = rnd_range(1, BEAMS - 2);
+    bit [63:0] blank = 0;
+    int        seen;
+    if (g >= 1) g++;                    // group 1 has its dark offsets at 4095
+    for (int tap = 0; tap < TAPS; tap++)
+      reg_write(coef_addr(0, g, zone, b, tap), (tap == HALF) ? 64 : 0);
+    foreach (const_level[i, j]) const_level[i][j] = 0;
+    const_level[g][b] = 43;
+    const_level[g][b + 1] = 381;
+    run_frame(0, zone, 0, 2, MODE_SINGLE, 340);
+    reg_write(ADDR_STEP, 2);
+    blank[g * BEAMS + b] = 1;
+    run_frame(2, zone, blank, 1, MODE_SINGLE, 340);
+    seen = model.cand[0].coef(g, model.cand[0].shadow(), zone * BEAMS + b, HALF + 1);
+    if (seen != -2048) fail($sformatf("the model moved tap %0d to %0d, not to -2048", HALF + 1, seen));
+    check_row(0, g, zone, b);
+    run_frame(0, zone, 0, 2, MODE_RANDOM, 340);
   endtask
 
   task automatic test_dither();
@@ -1393,6 +1606,17 @@ module placitas_xtc_tb;
     run_frame(0, zone, blank, 6, MODE_CONST, 340);
     run_frame(0, zone, blank, 6, MODE_RANDOM, 60);
     reg_check(ADDR_STATUS);
+
+    // LMS_APPLIED saturates
+    // Four updates a pass need 16384 passes, about 262 us of sets.
+    enable(4'hF, 1, 1);
+    reg_write(ADDR_LMS_APPLIED, 0);
+    run_frame(2, zone, blank, 16400, MODE_RANDOM, 0, 100);
+    model.settle();
+    if (model.cand[0].lms_applied != 16'hFFFF)
+      fail($sformatf("the model counts %0d updates, short of saturation", model.cand[0].lms_applied));
+    reg_check(ADDR_LMS_APPLIED);
+    check_counters();
   endtask
 
   task automatic test_core_reset();
@@ -1444,6 +1668,7 @@ module placitas_xtc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if (test_name == "dither") watchdog_us = 800.0;
     core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     core_low = core_period - core_high;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);

@@ -26,6 +26,12 @@ package xtc_model_pkg;
 
   localparam int        MAX_CANDIDATES = 16;
 
+  // A waiting group drops a frame start that it has held for 36 cycles while other groups are
+  // included. The set reaches frame control some cycles after its last sample, so the model
+  // demands a join only below the limit and a drop only well above it.
+  localparam int        HOLD_JOIN  = 36;
+  localparam int        HOLD_DROP  = 50;
+
   typedef enum int {MEMBER_OUT, MEMBER_WAIT, MEMBER_IN} member_t;
 
   // ARITHMETIC
@@ -483,6 +489,7 @@ package xtc_model_pkg;
     bit         loose[GROUPS];
     bit         resync[GROUPS];
     bit         pix_up[GROUPS];
+    realtime    pix_reset_at[GROUPS];
     int         frame_floor;
     int         forbid_frame;
     int         forbid_index;
@@ -519,6 +526,7 @@ package xtc_model_pkg;
         loose[g] = 0;
         resync[g] = 0;
         pix_up[g] = 0;
+        pix_reset_at[g] = 0;
       end
     endfunction
 
@@ -569,6 +577,7 @@ package xtc_model_pkg;
     endfunction
 
     function void pix_reset(int g, bit asserted);
+      if (asserted) pix_reset_at[g] = $realtime;
       pix_up[g] = !asserted;
       integ[g].set_up(!asserted);
       if (asserted) foreach (cand[c])
@@ -608,8 +617,16 @@ package xtc_model_pkg;
       bit learn;
       xtc_state next[$];
       int first = -1;
+      bit any_in = 0;
       pass_live = live;
       passes++;
+      for (int g = 0; g < GROUPS; g++) if (member[g] == MEMBER_IN) any_in = 1;
+
+      // A pix reset empties the group's FIFO. A pass that started a few cycles into the reset
+      // may still have taken a set from before it.
+      for (int g = 0; g < GROUPS; g++)
+        if (t > pix_reset_at[g] + 8.0 * core_period)
+          while (fifo[g].size() > 0 && fifo[g][0].done <= pix_reset_at[g]) void'(fifo[g].pop_front());
 
       for (int g = 0; g < GROUPS; g++) begin
         chosen[g] = null;
@@ -620,6 +637,10 @@ package xtc_model_pkg;
           if (fifo[g].size() > 0) chosen[g] = fifo[g].pop_front();
         end else
           chosen[g] = take_frame_start(g, t);
+        if (chosen[g] != null && member[g] == MEMBER_WAIT && any_in && !loose[g] &&
+            chosen[g].done < t - HOLD_DROP * core_period)
+          fail($sformatf("group %0d joins at %0.3f ns with a frame start held for %0d cycles", g,
+                         t_pins, int'((t - chosen[g].done) / core_period)));
         if (chosen[g] == null) begin
           fail($sformatf("group %0d takes part in a pass at %0.3f ns with no set to give", g, t_pins));
           live[g] = 0;
@@ -661,7 +682,8 @@ package xtc_model_pkg;
         if (member[g] == MEMBER_WAIT && pass_sof && !loose[g])
           for (int i = 0; i < fifo[g].size(); i++)
             if (fifo[g][i].sof && fifo[g][i].frame == pass_frame &&
-                fifo[g][i].done <= t - 4.0 * core_period)
+                fifo[g][i].done <= t - 4.0 * core_period &&
+                fifo[g][i].done > t - HOLD_JOIN * core_period)
               fail($sformatf("group %0d holds the frame start of frame %0d but did not join at %0.3f ns",
                              g, pass_frame, t_pins));
       end
