@@ -67,6 +67,20 @@ own-checks: checks scan-sim sim-xcheck
 signoff: signoff-top
 	$(MAKE) own-checks
 
+# PICTURES FOR THE RECORD
+# runs/*.png are made here from the final layouts: drawn by OpenROAD, then
+# reduced to a small palette image by ImageMagick
+.PHONY: record-pictures
+record-pictures: build/xtc_partition/final.def build/placitas_xtc/final.def
+	for level in xtc_partition:partition placitas_xtc:top; do \
+	  name=$${level%%:*}; flow=$${level##*:}; \
+	  DEF_FILE=build/$$name/final.def IMAGE_FILE=build/$$name/final.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ADDITIONAL_LEFS="$(BANK_LEF) $(PARTITION_LEF)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/$$flow/picture.tcl > build/$$name/picture_final.log 2>&1 \
+	    || exit 1; \
+	  convert build/$$name/final.png -resize 400x400 -colors 24 PNG8:runs/$$name.png || exit 1; \
+	done
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
