@@ -1,0 +1,15 @@
+name,figure,value
+xtc_partition,bench_beam_mpixel_per_s,62.5
+xtc_partition,cell_area_um2,2767.52
+xtc_partition,core_area_um2,4433.15
+xtc_partition,die_area_um2,4725.45
+xtc_partition,excepted_endpoints,1940
+xtc_partition,exceptions,8
+xtc_partition,hold_slack_ns,0.010065
+xtc_partition,max_delays_ns,1.8889
+xtc_partition,period_ns,0.8889
+xtc_partition,power_mw,5.46533
+xtc_partition,setup_slack_ns,0.032448
+xtc_partition,synth_cells,14785
+xtc_partition,timed_endpoints,15098
+xtc_partition,wire_length_um,84652.3
