@@ -4,3 +4,4 @@ partition-route-2,partition,0b17889-dirty,final,24.9,0,8.3,0,0,2479,14874,TAPS 7
 partition-route-3,partition,a4e8497-dirty,final,23.2,0,9.6,0,0,2767.5,17088,TAPS 9; port buffers and capture offset buffers; whole sign-off: 26 checks passed and only record failed (no runs/signoff.csv row); gatesim 24 of 24; drop 0.068%
 top-route-1,top,,route,31.1,0,10.1,4975,,,33031,global route overflow over u_bank1_a and along the bank row; timing from placement estimates after repair; stopped before detailed routing
 top-route-2,top,,route,18.3,0,4.6,0,1,4457,33235,no tracks kept in reserve; one grid marker on M6 under u_part1; hold read at FF
+top-route-3,top,f29b48f,detailed route,-26.3,-688.7,8.6,0,66,5117.7,,TAPS 9; placement density 0.60 left 1 overflowed gcell edge; at 0.50 no overflow but 66 router markers at the north-west corner of u_bank1_a; timing after the tree
