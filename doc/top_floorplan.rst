@@ -250,3 +250,10 @@ Open items
 * The drop is computed with default activity and the partitions' own
   estimate, not the workload. The M5 straps have not yet been tried against
   the router.
+
+At TAPS 9
+---------
+
+The partitions measured 68.634 x 68.850 um at TAPS 9 (partition-route-3), and
+the same derivation gives a die of 316.656 x 198.720 um, 62,926 um2 at 1.59 to
+1 (top-route-3). The channels between partitions stay at 11.988 um.
