@@ -5,3 +5,5 @@ partition-route-3,partition,a4e8497-dirty,final,23.2,0,9.6,0,0,2767.5,17088,TAPS
 top-route-1,top,,route,31.1,0,10.1,4975,,,33031,global route overflow over u_bank1_a and along the bank row; timing from placement estimates after repair; stopped before detailed routing
 top-route-2,top,,route,18.3,0,4.6,0,1,4457,33235,no tracks kept in reserve; one grid marker on M6 under u_part1; hold read at FF
 top-route-3,top,f29b48f,detailed route,-26.3,-688.7,8.6,0,66,5117.7,,TAPS 9; placement density 0.60 left 1 overflowed gcell edge; at 0.50 no overflow but 66 router markers at the north-west corner of u_bank1_a; timing after the tree
+partition-place-9,partition,c36c15d,placement,-22.1,-4148.7,,0,,2664,,TAPS 9 with scan flops and ideal clocks; every failing endpoint is an ADC capture register that needs the planned insertion; with 100 ps of capture insertion WNS 0
+top-place-9,top,f29b48f,placement,-282.6,-60778.4,,,,,,TAPS 9 at density 0.50 with ideal clocks (top-route-3)
