@@ -13,3 +13,10 @@ include tools/pnr_top.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/handoff.mk
+
+# The four commands must be installed; a missing one fails the caller
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
