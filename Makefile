@@ -29,7 +29,7 @@ bench:
 	signoff run signoff/placitas_xtc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 bench-ci:
-	signoff run signoff/placitas_xtc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run signoff/placitas_xtc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 early: early-partition early-top
 
