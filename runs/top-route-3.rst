@@ -44,6 +44,13 @@ could not fit into the pair channels, and the north band holds the LMS
 engine, so offers, steps and bank controls all pass that corner. Lower
 placement density removed the global overflow but not the local shortage.
 
+A trial that kept 35% of every layer free within 6 um of each bank's north
+corners, to spread those wires in global routing, overflowed on 673 gcell
+edges instead, tightest at (58.1, 149.3) um on the east edge of u_bank0_b
+(143% of what detailed routing can fill, 9.7% of the die over 100%). The
+shortage runs along the banks' edges, not only at their corners, so that
+trial was dropped.
+
 Next
 ----
 
