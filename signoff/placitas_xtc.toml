@@ -113,3 +113,45 @@ reason = "after reset no input leads the access state to its two unused codes"
 module = "reg_port"
 text = ["default: begin"]
 reason = "after reset no input leads either handshake state to its unused code"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_level", "u_reg_port.req_level"]
+reason = "register port handshake: request and acknowledge are levels that change only after the other side has seen the last change"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reg_rst_core.u_sync.meta", "u_reg_rst_sync.u_sync.meta"]
+reason = "the register port's reset pin, synchronized in reg_clk and, for the core side of the port, in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.u_sync.meta", "u_reg_port.u_core_rst_reg.u_sync.meta"]
+reason = "the core reset pin, synchronized in core_clk and, so that the port holds requests while the core is in reset, in reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+to = ["u_reg_port.acc_we", "u_reg_port.acc_addr", "u_reg_port.acc_wdata"]
+reason = "held by the reg_clk side from the request until the acknowledge, and taken in core_clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_hold"]
+to = ["u_reg_port.cfg_rdata"]
+reason = "read data held while the acknowledge is high, and taken in reg_clk under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_file.pcfg_we", "u_reg_file.pcfg_beam", "u_reg_file.pcfg_wdata", "u_reg_file.group_en"]
+to = ["u_part*.pcfg_we", "u_part*.pcfg_beam", "u_part*.pcfg_wdata", "u_part*.pcfg_enable"]
+reason = "dark-offset access and group enable: the partition takes them in pix_clk behind its own handshake and level synchronizer, which its own sign-off run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst*_n", "core_rst_tree_n"]
+to = ["u_part*.pix_rst_n", "u_part*.core_rst_sync_n"]
+reason = "the pix reset pin and the registered core reset reach each partition, which synchronizes them into pix_clk itself, as its own sign-off run checks"
