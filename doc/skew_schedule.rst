@@ -16,9 +16,12 @@ Groups
 ====== ========================== ============ ================================== ====================
 Group  Clock pins                 Offset at SS Reason                             Measured at SS
 ====== ========================== ============ ================================== ====================
-banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    not measured yet
-       fakeram_256x128 banks                   every corner, and the bank reads
-                                               gain the same time
+banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    not measured on a
+       fakeram_256x128 banks                   every corner, and the bank reads   final layout; the
+                                               gain the same time                 router's timer gave
+                                                                                  -84 to -90 ps against
+                                                                                  all registers after
+                                                                                  the tree (top-route-3)
 ====== ========================== ============ ================================== ====================
 
 Further groups are added from placed timing, each with its reason. The
