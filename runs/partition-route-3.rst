@@ -18,7 +18,7 @@ Figure                              Flow                             Sign-off
 Setup WNS                           +23.2 ps (SS, extracted)         +32.4 ps (func, SS)
 Hold                                +9.6 ps                          +10.1 ps (func, FF)
 TNS                                 0                                0
-Setup WNS after the tree            +3.2 ps before repair, +28.2 after
+Setup WNS after the tree            +3.2 ps, +28.2 after repair
 Hold buffers after the tree         293, 0.8% of the cell area
 Port buffers                        486 inputs, 331 outputs
 core_clk insertion at SS            103 to 126 ps, spread 4 ps       mean 113 ps
