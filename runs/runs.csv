@@ -7,3 +7,4 @@ top-route-2,top,,route,18.3,0,4.6,0,1,4457,33235,no tracks kept in reserve; one 
 top-route-3,top,f29b48f,detailed route,-26.3,-688.7,8.6,0,66,5117.7,,TAPS 9; placement density 0.60 left 1 overflowed gcell edge; at 0.50 no overflow but 66 router markers at the north-west corner of u_bank1_a; timing after the tree
 partition-place-9,partition,c36c15d,placement,-22.1,-4148.7,,0,,2664,,TAPS 9 with scan flops and ideal clocks; every failing endpoint is an ADC capture register that needs the planned insertion; with 100 ps of capture insertion WNS 0
 top-place-9,top,f29b48f,placement,-282.6,-60778.4,,,,,,TAPS 9 at density 0.50 with ideal clocks (top-route-3)
+top-route-4,top,009215d-dirty,final,36.2,0,6.8,0,1,4278.6,31252,TAPS 7 at density 0.50; hold bands removed before fill so every channel row reaches its taps; lvs wells and slew now pass; banks -79 to -84 ps against all registers once extracted

@@ -26,6 +26,11 @@ set PARTITION_VIEWS [dict create \
 source $PLATFORM_DIR/setRC.tcl
 
 # FILL
+# The hold bands beside the bank pins are partial blockages, which the
+# filler would leave empty, and then the n-well of the rows between them
+# reaches no tap. They have served placement and go first.
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+
 # Plain fillers of each threshold flavour, which the filler picks by the
 # cells beside a gap. No decap metal comes near the routed wires.
 set FILL_CELLS [concat {*}[lmap vt $VT_LIST {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
