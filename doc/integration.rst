@@ -60,7 +60,10 @@ Power
 The block's grid runs to M7 and takes supply from the chip's M8 and M9 over
 M7 straps at a 5.4 um pitch. The static drop budget is 1.5% at the top and
 1.0% inside each partition, within the 2.5% per rail of the specification,
-with 4 mW for each bank.
+with 4 mW for each bank. The drop is judged with the chip's bumps taken as
+one for each rail every 50 um in both directions, fed onto the nearest M7
+strap (signoff/placitas_xtc.toml). That pitch is an assumption of this
+block, and chip integration must confirm it or give the real bump map.
 
 Scan
 ----
