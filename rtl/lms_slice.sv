@@ -49,11 +49,13 @@ module lms_slice
   logic                   lms_wait;         // buffered, not yet started
   logic                   lms_held;         // buffer in use until the new row is formed
   logic [BANK_ADDR_W-1:0] lms_buf_row;
-  logic [STEP_Q_W:0]      lms_minus [2*HALF];   // -q, one bit wider
+  logic [STEP_Q_W-1:0]    lms_step [2*HALF];
   logic [2*HALF-1:0]      lms_zero;
   logic [2*HALF-1:0]      lms_negative;
 
   logic                   reg_taken;
+  logic [COEF_W:0]        reg_word;         // word and parity of the register operation
+  logic [3:0]             reg_word_tap;
   logic                   reg_ok;
   logic                   port_free;
   logic                   take_reg;
@@ -107,7 +109,7 @@ module lms_slice
   always_ff @(posedge clk) begin
     if (lms_push) begin
       for (int neighbor = 0; neighbor < 2 * HALF; neighbor++) begin
-        lms_minus[neighbor]    <= -(STEP_Q_W+1)'($signed(lms_q[STEP_Q_W*neighbor +: STEP_Q_W]));
+        lms_step[neighbor]     <= lms_q[STEP_Q_W*neighbor +: STEP_Q_W];
         lms_zero[neighbor]     <= (lms_q[STEP_Q_W*neighbor +: STEP_Q_W] == '0);
         lms_negative[neighbor] <= lms_q[STEP_Q_W*neighbor + STEP_Q_W - 1];
       end
@@ -132,6 +134,15 @@ module lms_slice
       reg_taken <= 1'b1;
     end else if (!reg_req) begin
       reg_taken <= 1'b0;
+    end
+  end
+
+  // The register operation's word and tap are taken into the slice with the operation, so that
+  // the wires from the register file end on registers. The inputs are held until reg_done.
+  always_ff @(posedge clk) begin
+    if (take_reg) begin
+      reg_word     <= {^reg_wdata, reg_wdata};
+      reg_word_tap <= reg_tap;
     end
   end
 
@@ -191,7 +202,7 @@ module lms_slice
       logic              unchanged;
 
       // c - q saturates to the coefficient itself only at the end of the range it moves toward.
-      assign sum       = {{2{coef[COEF_W-1]}}, coef} + lms_minus[NEIGHBOR];
+      assign sum       = {{2{coef[COEF_W-1]}}, coef} - {lms_step[NEIGHBOR][STEP_Q_W-1], lms_step[NEIGHBOR]};
       assign overflow  = (sum[COEF_W+1:COEF_W-1] != 3'b000) && (sum[COEF_W+1:COEF_W-1] != 3'b111);
       assign unchanged = lms_zero[NEIGHBOR]
                          || (lms_negative[NEIGHBOR] && (coef == 12'h7FF))
@@ -212,14 +223,13 @@ module lms_slice
     end
 
     assign lms_row_new[13*tap +: 13] = {lms_parity, lms_coef};
-    assign reg_row_new[13*tap +: 13] = (reg_tap == 4'(tap)) ? {^reg_wdata, reg_wdata}
-                                                            : row_in[13*tap +: 13];
+    assign reg_row_new[13*tap +: 13] = (reg_word_tap == 4'(tap)) ? reg_word : row_in[13*tap +: 13];
   end
 
   always_comb begin
     read_word = '0;
     for (int tap = 0; tap < TAPS; tap++) begin
-      if (reg_tap == 4'(tap)) begin
+      if (reg_word_tap == 4'(tap)) begin
         read_word = row_in[13*tap +: 13];
       end
     end
