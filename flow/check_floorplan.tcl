@@ -223,9 +223,10 @@ proc driven {net} {
 }
 
 # The next flop of a chain is the SI load of a flop's output, found through
-# any buffers that repair put in between. A chain that enters a hardened
-# block goes on from the block's scan output of the same index, where the
-# count of buffers starts again.
+# any buffers that repair put in between, as many as a long wire to a port
+# takes. A chain that enters a hardened block goes on from the block's scan
+# output of the same index, where the count of buffers starts again.
+set buffer_depth 32
 proc next_link {net depth} {
   foreach port [$net getBTerms] {
     if {[string match scan_out* [$port getName]]} { return [list port $port] }
@@ -237,7 +238,7 @@ proc next_link {net depth} {
     if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> index]} {
       set output [$inst findITerm "scan_out$index"]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        return [next_link [$output getNet] 4]
+        return [next_link [$output getNet] $::buffer_depth]
       }
     }
   }
@@ -274,7 +275,7 @@ foreach port [$block getBTerms] {
   set last ""
   set length 0
   while {$net ne "NULL"} {
-    set link [next_link $net 4]
+    set link [next_link $net $buffer_depth]
     if {$link eq ""} {
       fail scan "the chain from [$port getName] ends without reaching a scan output"
       break

@@ -66,6 +66,7 @@ for {set g 0} {$g < $partition_count} {incr g} {
   place_macro -macro_name $name -location [list $x $PARTITION_SOUTH] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
+
 set partition_top [expr {$PARTITION_SOUTH + $partition_height}]
 
 # BANKS
@@ -93,6 +94,16 @@ foreach inst [$block getInsts] {
 # TAPS
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# KEEP-OUTS
+# The channels between partitions carry only the halo buses and the pixel
+# and sequencer wires. Gates that global placement spread into them drew the
+# strip's paths apart, so the channels are blocked. The blockages are soft
+# because the channels' rows keep their taps.
+for {set g 0} {$g < $partition_count - 1} {incr g} {
+  create_blockage -region [list [expr {[lindex $partition_x $g] + $partition_width}] $PARTITION_SOUTH \
+    [lindex $partition_x [expr {$g + 1}]] $partition_top] -soft
+}
 
 # HOLD ROOM AT THE BANK PINS
 # The banks need 50 ps of hold on every input. The rows next to their pins

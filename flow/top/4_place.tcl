@@ -127,6 +127,12 @@ dict for {clock indexes} $chains {
   }
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin. Without one, the ADC
+# and pix reset inputs would run straight into the partitions. The clock
+# ports get theirs from the trees.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # The fanout limit gives scan_en and the reset net their buffer trees.
 set_max_fanout $MAX_FANOUT [current_design]

@@ -35,16 +35,6 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 
-# PORT BUFFERS
-# The ports of each ADC group stand right under their partition pins, and
-# the halo leaves no row between, so their nets stay the straight stubs of
-# the floorplan. The partition buffers them behind its own pins.
-foreach pattern [string map {%g *} $GROUP_PINS] {
-  set_dont_touch [get_nets -of_objects [get_ports $pattern]]
-}
-buffer_ports -inputs -outputs
-detailed_placement
-
 # SCHEDULED PINS
 # The pins of the skew schedule are taken off the tree before it is built
 # and hung back on it afterwards at their offset.

@@ -27,7 +27,7 @@ set PARTITION_MASTER xtc_partition
 set PARTITION_INSTANCES {u_part0 u_part1 u_part2 u_part3}
 set PARTITION_CHANNEL 12.0           ;# between partitions, at most
 set PARTITION_WEST 3.456             ;# die edge to the first partition
-set PARTITION_SOUTH 2.16             ;# die edge to the ADC pins
+set PARTITION_SOUTH 6.48             ;# die edge to the partitions, with rows for the port buffers
 set BANK_MASTER fakeram_256x128
 set BANK_PATTERN {u_bank([0-9])_([ab])}
 set BANK_CHANNEL 13.952              ;# pin edge to pin edge inside a pair
