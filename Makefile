@@ -81,6 +81,13 @@ record-pictures: build/xtc_partition/final.def build/placitas_xtc/final.def
 	  convert build/$$name/final.png -resize 400x400 -colors 24 PNG8:runs/$$name.png || exit 1; \
 	done
 
+# POWER FEED
+# The chip's bump feed points on the routed top's M7 straps; the sources in
+# signoff/placitas_xtc.toml are this output
+.PHONY: bump-sources
+bump-sources: build/placitas_xtc/final.def
+	$(PYTHON_EXE) flow/bump_sources.py $<
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
