@@ -130,7 +130,8 @@ dict for {clock indexes} $chains {
 # PORT BUFFERS
 # Every port that switches gets a buffer beside its pin. Without one, the ADC
 # and pix reset inputs would run straight into the partitions. The clock
-# ports get theirs from the trees.
+# ports are left out: core_clk and reg_clk drive their trees, and each
+# pix_clk runs straight to its partition's tree.
 buffer_ports -inputs -outputs
 
 # REPAIR
