@@ -60,10 +60,16 @@ Power
 The block's grid runs to M7 and takes supply from the chip's M8 and M9 over
 M7 straps at a 5.4 um pitch. The static drop budget is 1.5% at the top and
 1.0% inside each partition, within the 2.5% per rail of the specification,
-with 4 mW for each bank. The drop is judged with the chip's bumps taken as
-one for each rail every 50 um in both directions, fed onto the nearest M7
-strap (signoff/placitas_xtc.toml). That pitch is an assumption of this
-block, and chip integration must confirm it or give the real bump map.
+with 4 mW for each bank. The drop is judged with an assumed bump map: one
+bump for each rail every 50 um in both directions, in rows at y = 25 + 50k,
+with VDD columns at x = 25 + 50k and VSS columns at x = 50k, each bump a
+16 um pad that feeds every M7 strap of its net under it (signoff/placitas_xtc.toml,
+written by ``make bump-sources``). On that map the top's drop is 1.40% on VDD,
+at the east edge, the farthest point from a VDD column, and 0.89% on VSS (runs/signoff-placitas_xtc-2.txt).
+The map is an assumption of this block. With one feed point at each bump,
+or with the VSS columns shifted so that none lies on the west edge, the same
+layout reads 1.9% to 3.7%, so chip integration must confirm the map or give
+the real one.
 
 Scan
 ----

@@ -1,112 +1,169 @@
 Top-level floorplan
 ===================
 
-The top of Placitas-XTC places four hardened partitions, eight coefficient
-banks and about 21,000 cells of its own logic. The macros fill half of the
-die, so their sizes and the channels between them set the outline. The top's
-own logic then fills the rows that are left, at low density.
+The top of Placitas-XTC places four hardened partitions in a row along the
+south edge, eight coefficient banks in pairs above them, and 24,495 cells of
+its own logic (the 24,507 instances of the netlist less the 12 macros). The
+macros take 30,138 um2 of the 62,926 um2 die, so their sizes and the channels
+between them set the outline. The top's own logic fills the rows that are
+left, at low density.
+
+All figures are those of run top-route-5 (commit 58ce270) at TAPS 9, which is
+described at the end. Positions are in um from the south-west corner of the
+die.
 
 Outline
 -------
 
-We derive the outline from the measured abstract of the partition and the
-size of the bank macro:
+We derive the outline from the partition's abstract, which the floorplan step
+measures and prints, and from the size of the bank macro:
 
 =============================== ========== ===========================================
 Item                            Size (um)  Derivation
 =============================== ========== ===========================================
-partition                       65.772 x   measured abstract, sized to 58% utilization
-                                65.880
+partition                       68.634 x   abstract of the partition
+                                68.850
 bank (fakeram_256x128)          16.720 x   macro
                                 84.000
 placement grid in x             0.432      common multiple of the site (0.054) and the
                                            M5 track pitch (0.048)
 placement grid in y             2.16       common multiple of the row (0.27) and the
                                            M4 track pitch (0.048)
-partition pitch                 77.760     partition plus at most 12 um, rounded down
-                                           to the grid in x
-partition channel               11.988     pitch less the partition width
-die width                       306.288    3.456 at each side, three pitches and one
-                                           partition, rounded up to the grid in x
-die height                      192.240    die width over 1.6, rounded up to the grid
-                                           in y (aspect 1.59:1)
-core                            304.128 x  die less 1.08 on each side (four rows)
-                                190.080
+partition pitch                 80.352     partition plus at most 12 um (80.634),
+                                           rounded down to the grid in x
+partition channel               11.718     pitch less the partition width
+die width                       316.656    3.456 at each side, three pitches and one
+                                           partition (316.602), rounded up to the grid
+                                           in x
+partition south edge            6.48       rows for the port buffers under the
+                                           partitions
+bank row                        92.88      partition top (75.33) plus a strip of at
+                                           least 17.28 (92.61), rounded up to the grid
+                                           in y
+strip                           17.55      bank row less partition top
+die height                      198.720    die width over 1.6 (197.91), rounded up to
+                                           the grid in y
+core                            314.496 x  die less 1.08 on each side (four rows,
+                                196.560    twenty sites)
 =============================== ========== ===========================================
 
-The stack of partition, strip and bank reaches 170.4 um, and with the bank
-halo and the core margin 173.5 um, so the aspect ratio sets the height and
-leaves a band of 20.76 um above the banks.
+The die is 62,926 um2 at 1.59:1 and the core 61,817 um2. The macros take
+30,138 um2 (four partitions of 4,725.5 um2 and eight banks of 1,404.5 um2).
 
-The macros take 28,568 um2 of the 57,809 um2 core. After the 2 um halos the
-rows hold 23,805 um2, and the top's cells (4,527 um2 placed, with taps and
-repair buffers) use a fifth of that. We keep the outline at 1.6:1
-rather than shrink the north band, because the spare rows take the hold
-buffers of the banks and the clock tree at the later stages.
+The stack of partitions, strip and banks reaches 176.88 um, and with the bank
+halos and the core margin 181.96 um (92.88 + 84 + 2 x 2 + 1.08). The aspect
+ratio therefore sets the height and leaves a band of 21.84 um between the
+banks and the north edge. We keep the outline at 1.6:1 rather than shrink
+that band. It holds the LMS engine and the register port, and its spare rows
+take buffers of the clock tree and of the repair after it.
 
 Macros
 ------
 
 The partitions stand in a row along the south edge, group 0 at the west,
-placed as fixed blocks in R0. Their south edge lies 2.16 um above the die
-edge, which leaves room for the short wires from the ADC pins. The partition
-halo removes the rows there, so no cell stands between a pin and its
-partition.
+placed as fixed blocks in R0. Their south edge lies 6.48 um above the die
+edge. Less the core margin of 1.08 um and the 2 um halo, that leaves 3.4 um
+under each partition, room for twelve rows. These rows hold the buffers of
+the ADC and pix reset inputs, between each pin and its partition pin (see
+Pins). The sign-off command asks for a buffer or a pad at each switching
+port, and with the partitions 2.16 um above the edge, as at TAPS 7, the halo
+left no rows for them.
 
-=========== ===================== ======== ===============================
-Instance    x (um)                y (um)   Note
-=========== ===================== ======== ===============================
-u_part0     3.456                 2.160    R0
-u_part1     81.216                2.160    R0
-u_part2     158.976               2.160    R0
-u_part3     236.736               2.160    R0
-u_bankG_a   partition G + 9.504   86.400   MY, pins on its east edge
-u_bankG_b   bank A + 30.672       86.400   R0, pins on its west edge
-=========== ===================== ======== ===============================
+=================== ===================== ======== =========== ======================
+Instance            x (um)                y (um)   Orientation Note
+=================== ===================== ======== =========== ======================
+u_part0             3.456                 6.480    R0
+u_part1             83.808                6.480    R0
+u_part2             164.160               6.480    R0
+u_part3             244.512               6.480    R0
+u_bankG_a.u_ram     partition G + 10.800  92.880   MY          pins on its east edge
+u_bankG_b.u_ram     bank A + 30.672       92.880   R0          pins on its west edge
+=================== ===================== ======== =========== ======================
 
-The two banks of pair G stand directly north of partition G, 0.31 um east of
-its centre line. Bank A is mirrored so that both banks' pins (all on one edge,
-M4) face a channel of 13.952 um. That width makes bank width plus channel
-71 steps of the grid in x, so both banks sit on the placement grid and their
-pins on the M4 tracks. The 18.36 um strip between the partitions and the
-banks carries the pixel streams, the offers and the pass controls.
+Rounding the die width up adds 0.054 um at the east, so u_part3 ends 3.51 um
+from the east edge against 3.456 um at the west.
 
-The banks need 50 ps of hold on every input. Next to each pin edge, just
-past the end caps, a band of 2.16 um is held to 40% density. A band keeps
-109 um2 free per bank, against about 60 um2 for five BUFx2 on each of the 138
-inputs.
+The two banks of pair G stand north of partition G. The pair (47.392 um with
+its channel) is centred on the partition and rounded up to the grid, which
+puts it 0.179 um east of the partition's centre line. Bank A is mirrored so
+that the pins of both banks, all on one edge and on M4, face a channel of
+13.952 um. That width makes bank width plus channel 71 steps of the grid in x
+(30.672 um), which keeps both banks on the placement grid. The strip of
+17.55 um between the partitions and the banks carries the pixel streams, the
+offers and the pass controls.
+
+Taps and blockages
+------------------
+
+Taps (TAPCELL_ASAP7_75t_R, which also serves as the end cap) are set 25 um
+apart, and the macros with their 2 um halos cut the 728 rows into 4,428
+segments. The tap step reports 1,456 end caps, two for each uncut row, but
+every segment has its own pair. The 8,856 end caps and 1,308 taps make the
+10,164 tap cells of the finish report.
+
+Soft placement blockages cover the three channels between the partitions,
+11.718 um wide, from the partitions' south edge at 6.48 um to their top at
+75.33 um. The channels carry only the halo buses and the pixel and sequencer
+wires. Gates of the strip that global placement had spread into them drew
+the strip's paths apart, and in a trial the worst path ran back and forth
+between the channels. The blockages are soft because the channels' rows keep
+their taps. The rows below 6.48 um stay open for the port buffers of the
+pixel and sequencer pins.
+
+The banks need 50 ps of hold on every input. Next to each pin edge, just past
+the end caps (2.162 um from the bank, which is the halo, a tap and one site),
+a band of 2.16 um over the bank's height is held to 40% density. Each band
+keeps 109 um2 free for hold buffers (60% of 2.16 x 84 um). In top-route-5 the
+hold repair after the tree added 70 buffers, 5.2 um2, in the whole top.
+
+The finish stage removes every blockage before fill. The filler leaves a
+partial blockage empty, and the n-well of the rows between the hold bands
+would then reach no tap.
 
 Placement guides
 ----------------
 
-Registers are drawn into areas by their names. Synthesis keeps module names
-only on registers, so the gates follow their registers in global placement.
+Registers are drawn into inclusive regions by their names. Synthesis keeps
+module names only on registers, and the gates follow their registers in
+global placement, which is timing driven at a target density of 0.50.
 
-==================================== ==========================================
-Registers                            Area
-==================================== ==========================================
-u_bank_ctrlG, u_sliceG               channel of pair G, from the strip to the
-                                     top of the banks
-u_pixel_out                          strip over the channel between partitions
-                                     1 and 2, 23.3 um wide
-u_seq_input                          strip over the channel between partitions
-                                     2 and 3
-u_reg_port, u_lms_engine, reset      band over the banks
-synchronizers
-==================================== ==========================================
+==================== ========== ==============================================
+Registers            Count      Area
+==================== ========== ==============================================
+u_bank_ctrlG         55 each    channel of pair G, from the partition top to
+                                the bank top (13.952 x 101.55 um)
+u_sliceG             305 each   channel of pair G
+u_pixel_out          92         strip over the channel between partitions 1
+                                and 2, 23.328 um wide (146.637 to 169.965)
+u_seq_input          71         strip over the channel between partitions 2
+                                and 3 (226.989 to 250.317)
+u_reg_port           229        band over the banks, from their halo to the
+                                core edge (178.88 to 197.64), core width
+u_lms_engine         2,514      band over the banks
+reset synchronizers  8          band over the banks
+==================== ========== ==============================================
 
-The reset synchronizers are found from the reset ports, two stages deep. The
-register after the core reset synchronizer, which drives every core reset, is
-left free so that it settles near the middle of its loads.
+That guides 4,354 of the 4,684 registers. The other 330, among them those of
+the register file and frame control, are left free. The reset synchronizers
+are found from core_rst_n and reg_rst_n, two stages deep. The register after
+the core reset synchronizer, which drives every core reset, is left free so
+that it settles near the middle of its loads.
+
+The LMS engine stays in the north band. A trial moved the banks to the north
+edge and drew the engine, frame control and register file into the middle of
+the strip. That pulled the engine's four offer queues and its shared
+multipliers apart, and after the clock tree it missed setup by 241 ps (429 ps
+with the channels blocked), against +12.6 ps for this floorplan.
 
 Pins
 ----
 
-All pins are on M5. A port wired straight to a partition pin stands over or
-under that pin, at its x, so its wire is a straight stub. On the south edge
-that makes each ADC wire 2.16 um long. The pixel and sequencer pins are spread
-evenly across their channels, where the output and input registers of the
-strip reach them.
+All pins are on M5, 0.024 x 0.096 um. A port wired straight to a partition
+pin stands under or over that pin, at its x. The pixel and sequencer pins are
+spread evenly across their channels, 1 um clear of the partitions, where the
+output and input registers of the strip reach them. That gives a step of
+0.106 um for the pixel pins and 0.137 um for the sequencer pins (9.718 um over
+92 and 71 pins), snapped to the M5 tracks.
 
 ==================== ============================================ ======
 South, west to east  Ports                                        Count
@@ -120,18 +177,21 @@ under u_part3        pix_clk3, pix_rst3_n, adc3_*                 196
 ==================== ============================================ ======
 
 On the north edge the scan ports of chains 4G to 4G+3 stand over the scan
-pins of partition G, which lie at its north corners. The rest follow in this
-order, 94 pins at a pitch of 0.96 um centred on the edge, stepping past the
-partitions' scan pins: core_clk, reg_clk, core_rst_n, reg_rst_n, cfg_*,
-scan_en, and scan_in and scan_out of chains 16 to 18. With the scan ports
-in one central block, a partition chain crossed up to 275 um of the die and
-took eight or nine repeaters on each side of the partition. Over their own
-partition they take three or four.
+pins of partition G. The other 94 pins follow in this order at a pitch of
+0.96 um, centred on the edge (90.24 um from 113.208), and step past any
+partition scan pin in their way: core_clk, reg_clk, core_rst_n, reg_rst_n,
+cfg_*, scan_en, and scan_in and scan_out of chains 16 to 18.
+
+After the chains are stitched, placement puts a buffer beside the pin of
+every switching port, 906 on inputs and 144 on outputs in this run. The
+clock ports are left to the trees. core_clk and reg_clk get their buffers
+from the clock tree, and pix_clkG, whose port stands under the pin of
+partition G, has neither tree nor buffer.
 
 Power grid
 ----------
 
-The top routes on M1 to M7 and crosses the partitions on M7 alone. Their
+The top routes on M2 to M7 and crosses the partitions on M7 alone. Their
 abstracts block M1 to M6, so the core straps on M5 and M6 stop at their
 edges.
 
@@ -147,113 +207,106 @@ M5 over banks   vertical     0.120      2.16       joins the banks' M4 pins to M
 
 Each partition is joined from the M7 straps down to its M6 supply pins.
 Between M6 and M7 the vias are set 0.34 um by 0.08 um apart, because the
-default arrays put cuts 34 nm apart and the rule deck asks for 45 nm.
+stock arrays put cuts 34 nm apart and the rule deck asks for 45 nm. The grid
+step warns of one M5 to M6 via that it could not insert, on VDD at the west
+core edge (1.152, 77.434), just above the halo of u_part0. The grid check
+finds all shapes of VDD and VSS connected.
 
-The budget is 1.5% static drop at the top, 10.5 mV of the 0.7 V typical
-supply, with the M7 pins as sources. The analysis counts each bank at 4 mW,
-each partition at 20 mW (its own placed run) and the top's cells at the
-default activity, 175 mW in all. Our first grid missed the budget at a
-cluster of repair buffers in the LMS engine, above the banks of pairs 1 and 2.
-The rails carried the current to the straps, so halving the M5 pitch did
-most of the work:
-
-========================= ================ ================
-Grid (M5 / M7 pitch, um)  Worst drop VDD   Worst drop VSS
-========================= ================ ================
-2.7 / 10.8                2.13%            2.21%
-2.7 / 5.4                 1.89%            1.77%
-1.35 / 10.8               1.40%            1.37%
-1.35 / 5.4                1.06%            1.06%
-========================= ================ ================
-
-These figures were taken with the scan ports in one central block. With the
-partition scan ports over their partitions the chosen grid reads 0.96% and
-1.02%.
-
-We keep 1.35 and 5.4. With their spacing the M5 pairs close about a third of
-the M5 tracks, which the top can spare because its rows are a fifth full.
+The drop analysis at placement counts each bank at 4 mW, each partition at
+20 mW (the figure of its own placed run) and the top's cells at the default
+activity, with the M7 pins as sources. The total is 184 mW, of which the
+top's cells draw about 72 mW (184 less 8 x 4 and 4 x 20). The worst static
+drop is 0.82% on VDD (5.75 mV) and 0.93% on VSS (6.48 mV), inside the top's
+share of the budget (Integration notes, Power). The rails carry the current
+to the M5 straps, which is why the M5 pitch is the close one. It was halved
+at TAPS 7, when the first grid missed the budget at a cluster of repair
+buffers in the LMS engine.
 
 Scan chains
 -----------
 
 Every flop of the top becomes its scan twin of the same drive and threshold
 (DFFHQN to SDFH, DFFLQN to SDFL) after the power grid, with SE on scan_en.
-After global placement the flops are stitched by location. Each clock's
-flops are ordered along a snake over bands of 10.8 um, the core_clk order is
-cut in two halves, and each SI takes the QN of the flop before it, so the
-chains invert. No chain may end on the first stage of a synchronizer.
+This run swapped 4,684 flops. After global placement the flops are stitched
+by location. Each clock's flops are ordered along a snake over bands of
+10.8 um, the core_clk order is cut in two halves, and each SI takes the QN of
+the flop before it, so the chains invert. No chain may end on the first stage
+of a synchronizer.
 
 ======= ========== ====== ==============================================
 Chain   Clock      Flops  Route
 ======= ========== ====== ==============================================
 0 to 15 partition  own    port to partition G (chains 4G to 4G+3) to port
-16      core_clk   1894   south half of the snake
-17      core_clk   1894   north half of the snake
-18      reg_clk    141    register port
+16      core_clk   2,272  south half of the snake
+17      core_clk   2,271  north half of the snake
+18      reg_clk    141    all reg_clk flops
 ======= ========== ====== ==============================================
 
-The functional constraints hold scan_en at 0. The placement step lifts that
-case analysis, so that scan_en gets a buffer tree (fanout 32 at most) and the
-shift paths are repaired with the rest.
+Placement checks that each partition chain runs from its ports to the
+partition before any port is buffered. The functional constraints hold
+scan_en at 0. The placement step lifts that case analysis, so that scan_en
+gets a buffer tree (fanout 32 at most) and the shift paths are repaired with
+the rest. The floorplan check follows each link of a chain through up to 32
+buffers, enough for the repeaters on the partition chains' wires to the north
+pins, and passes all 19 chains on this placement.
 
-Placed run
-----------
+Run top-route-5
+---------------
 
-Run top-1, the first placement of the top, took the netlist with sha256
-d7c3456830fb (21,101 cells, 3,929 flops) against the abstract (485b2b9a51ff)
-and SS timing view (a0176e30067b) of the partition's first placed run. Timing is at SS with
-the functional constraints, 5% OCV, 10% on the banks and ideal clocks.
+Run top-route-5 took the TAPS 9 netlist through placement, the clock tree,
+routing and fill against the partition views of partition-route-3. Setup is
+timed at SS, with ideal clocks at placement and the built trees after. From
+the clock tree on, hold is also timed at FF and the shift mode with the
+functional one.
+
+=================================== ============================== =============
+Figure                              Value                          Stage
+=================================== ============================== =============
+Port buffers                        906 on inputs, 144 on outputs  placement
+Cell area after placement           5,245.7 um2 beside 30,479.6    placement
+                                    um2 of fixed cells, 57.8% of
+                                    the core
+Setup WNS / TNS, ideal clocks       -266.9 ps / -61.0 ns           placement
+Hold, ideal clocks                  +36.6 ps                       placement
+Static drop                         0.82% VDD, 0.93% VSS           placement
+Clock buffers                       248 (231 core_clk, 17 reg_clk) clock tree
+Setup WNS / TNS after the tree      +12.6 ps / 0                   clock tree
+Hold after the tree                 +10.0 ps, 70 hold buffers      clock tree
+                                    (0.1% of the cell area)
+core_clk insertion, skew            313.7 ps, 40.3 ps over both    finish
+                                    levels
+Global route                        no overflow, 22% of the        routing
+                                    tracks, 1,023,039 um
+Detailed route                      no markers or antenna          routing
+                                    violations, 911,618 um
+Setup WNS / TNS, extracted          -5.4 ps / -8.9 ps              finish
+Hold, extracted                     +9.0 ps                        finish
+=================================== ============================== =============
+
+The path groups that measure the floorplan read as follows at placement:
 
 ================================== ============ ====================================
-Path                               Worst slack  Note
+Path                               Worst slack  Endpoint
                                    (ps)
 ================================== ============ ====================================
-bank read to partition row pins    +282.7       row mux in the pair channel
-LMS loop, bank to slice result     -70.2        about 650 ps of logic after rd_out
-pixel outputs                      +230.2       about 75 um down the channel
-sequencer inputs                   +248.3
-core_clk, worst                    -241.6       LMS engine, op_x to a_sum
-core_clk into pix_clkG             -357.8       pcfg_* at the partition pins
-reg_clk                            +5375.5
-hold, worst                        +34.0
+bank read to partition row pins    -20.5        u_part2/row_data[56]
+LMS loop, bank to slice result     -122.3       u_slice3.result[103]
+pixel outputs                      +176.2       pixel2_data[8]
+sequencer inputs                   +184.4       u_seq_input.blank_q[33]
 ================================== ============ ====================================
 
-WNS is -357.8 ps and TNS -56.5 ns, over 493 core_clk endpoints and 76 at the
-partitions' pix_clk pins. Placement is legal (check_placement), the early
-sign-off run finds every cell within reach of a tap, and scan_en and the core
-reset net have buffer trees. The worst static drop is 0.96% on VDD and 1.02%
-on VSS.
-
-The failing paths are not wire-bound:
-
-* core_clk into pix_clkG. The partition's timing view captures pcfg_* and
-  core_rst_sync_n in pix_clk, and the constraints give this crossing no bound
-  yet, so it is timed as a synchronous path with 10 ps between edges.
-* The LMS engine's multiply and sum stages carry about 1 ns of adder logic in
-  one cycle (op_x to a_sum, a_sum to b_product).
-* The LMS loop spends about 650 ps after the 240 ps bank read, most of it in a
-  serial parity chain after the saturation. The planned early bank clock
-  (100 ps) would close it, but with little margin.
-* sts_pix_up and set_ready of one partition reach the bank addresses of the
-  far pair through the pass decision in the same cycle (u_part3 to
-  u_bank_ctrl0, about 250 um and twelve levels, -165 ps).
+Both failing groups close with the clock tree, where the banks are clocked
+100 ps early (Skew schedule) and the repair runs with the tree in place.
 
 Open items
 ----------
 
-* The floorplan check follows at most four buffers for a whole partition
-  chain, in and out together. At the top a partition chain takes three or
-  four repeaters on each side, so the check reports chains 0 to 15 as broken.
-  Counting afresh behind the partition, or allowing eight, passes all 19.
-* Hold is reported with ideal clocks only. The bank hold buffers, the clock
-  tree and the early bank clock come at the next stage.
-* The drop is computed with default activity and the partitions' own
-  estimate, not the workload. The M5 straps have not yet been tried against
-  the router.
-
-At TAPS 9
----------
-
-The partitions measured 68.634 x 68.850 um at TAPS 9 (partition-route-3), and
-the same derivation gives a die of 316.656 x 198.720 um, 62,926 um2 at 1.59 to
-1 (top-route-3). The channels between partitions stay at 11.988 um.
+* After extraction the router's timer reads three LMS engine endpoints short
+  by up to 5.4 ps (b_product and lms_q registers). No ECO stage has been run
+  on them.
+* The drop is computed at placement with the default activity and fixed
+  figures for the banks and partitions, not with the workload.
+* The global route is most crowded at the top of the banks between pairs 0
+  and 1, 129% of what detailed routing can fill at the west edge of
+  u_bank1_a, where top-route-3 left its router markers. This run routed it
+  without a marker, but the margin there is small.
