@@ -8,3 +8,5 @@ top-route-3,top,f29b48f,detailed route,-26.3,-688.7,8.6,0,66,5117.7,,TAPS 9; pla
 partition-place-9,partition,c36c15d,placement,-22.1,-4148.7,,0,,2664,,TAPS 9 with scan flops and ideal clocks; every failing endpoint is an ADC capture register that needs the planned insertion; with 100 ps of capture insertion WNS 0
 top-place-9,top,f29b48f,placement,-282.6,-60778.4,,,,,,TAPS 9 at density 0.50 with ideal clocks (top-route-3)
 top-route-4,top,009215d-dirty,final,36.2,0,6.8,0,1,4278.6,31252,TAPS 7 at density 0.50; hold bands removed before fill so every channel row reaches its taps; lvs wells and slew now pass; banks -79 to -84 ps against all registers once extracted
+top-cts-strip,top,8c6af83-dirty,clock tree,-429.2,-256505.6,3.4,,,6049.1,,TAPS 9 trial with the banks at the north edge and the LMS engine with frame control and register file in the middle of the strip; the engine's queues and multipliers pulled apart; dropped
+top-route-5,top,58ce270,final,3.5,0,8.4,0,0,5467.7,24495,TAPS 9; slice registers the register word; port buffers in rows under the partitions; channels between partitions blocked; routed with no marker; setup and hold are sign-off's
