@@ -13,7 +13,9 @@ switch $level {
 }
 set sdc_folder [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
 set sdc_file $sdc_folder/$design.$mode.sdc
-foreach file [concat [list $sdc_file] [lmap run $runs {file join $run layout final.v}] \
+set sdc_files [list $sdc_file]
+if {$level eq "flat"} { lappend sdc_files $sdc_folder/$design.flat.sdc }
+foreach file [concat $sdc_files [lmap run $runs {file join $run layout final.v}] \
                 [lmap run $runs {file join $run parasitics $corner.spef}]] {
   if {![file readable $file]} { error "missing input $file" }
 }
@@ -55,7 +57,7 @@ if {$level eq "flat"} {
 # CONSTRAINTS
 # Port budgets count from the registers' mean arrival, as after the tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+foreach file $sdc_files { read_sdc $file }
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
