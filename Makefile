@@ -75,7 +75,7 @@ record-pictures: build/xtc_partition/final.def build/placitas_xtc/final.def
 	for level in xtc_partition:partition placitas_xtc:top; do \
 	  name=$${level%%:*}; flow=$${level##*:}; \
 	  DEF_FILE=build/$$name/final.def IMAGE_FILE=build/$$name/final.png PLATFORM_DIR=$(PLATFORM_DIR) \
-	    ADDITIONAL_LEFS="$(BANK_LEF) $(PARTITION_LEF)" QT_QPA_PLATFORM=offscreen \
+	    ADDITIONAL_LEFS="$(BANK_LEF) $(PARTITION_LEF)" ADDITIONAL_LIBS="$(BANK_LIB) $(PARTITION_LIB)" QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/$$flow/picture.tcl > build/$$name/picture_final.log 2>&1 \
 	    || exit 1; \
 	  convert build/$$name/final.png -resize 400x400 -colors 24 PNG8:runs/$$name.png || exit 1; \
