@@ -16,17 +16,16 @@ Groups
 ====== ========================== ============ ================================== ====================
 Group  Clock pins                 Offset at SS Reason                             Measured at SS
 ====== ========================== ============ ================================== ====================
-banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    not measured on a
-       fakeram_256x128 banks                   every corner, and the bank reads   final layout; the
-                                               gain the same time                 router's timer gave
-                                                                                  -84 to -90 ps against
-                                                                                  all registers after
-                                                                                  the tree (top-route-3)
+banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    -94.0 to -98.5 ps,
+       fakeram_256x128 banks                   every corner, and the bank reads   mean -96.5 ps, flat
+                                               gain the same time                 on top-route-5 (run
+                                                                                  flat-1)
 ====== ========================== ============ ================================== ====================
 
-Further groups are added from placed timing, each with its reason. The
-measured column is filled in from the check on the flat layout, with the
-name of the run that gave it.
+Further groups would be added from placed timing, each with its reason.
+None was needed: top-route-5 meets setup and hold at sign-off with the bank
+group alone. The measured column comes from the check on the flat layout,
+with the name of the run that gave it.
 
 How a group is measured
 -----------------------

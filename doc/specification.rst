@@ -417,6 +417,29 @@ The top routes on M1 to M7 and crosses the partitions only on M7.
 
 Sizes are derived from the measured cell area in doc/floorplan.rst.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at TAPS 9. From the freeze on, a change to the RTL needs a
+reason from a sign-off report, a review finding or a failing test, and its
+commit names that reason. The outline below is fixed with the freeze.
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+partition cell area             2,296.6 um2 after synthesis, 2,562.8 um2 with
+                                scan flops
+partition core                  66.474 x 66.690 um, 57.8% with scan flops
+partition                       68.634 x 68.850 um (4,725.5 um2) with the
+                                1.08 um margin
+channels between partitions     11.718 um
+die                             316.656 x 198.720 um, 62,926 um2 (1.59:1)
+=============================== =============================================
+
+The die width is four partitions, three channels and 3.456 um at each side,
+and the height follows from the ratio of 1.6, because the stack of
+partition, strip and banks (182 um) is lower.
+
 Timing budget
 -------------
 
