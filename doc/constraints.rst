@@ -18,6 +18,8 @@ File                                Contents
 ``placitas_xtc.shift.sdc``          top clocks at 100 MHz, scan_en held at 1
 ``placitas_xtc.common.sdc``         as at the partition, with the bank derates
 ``placitas_xtc.drive.sdc``          driving cells and output loads
+``placitas_xtc.flat.sdc``           the partitions' pix_clk to core_clk bound, read
+                                    after a mode file when both levels are timed flat
 =================================== ==================================================
 
 Clocks
@@ -201,6 +203,13 @@ top       core_clk, reg_clk     acknowledge level, held read data     20000 ps
 The top has no logic of its own on pix_clkG. Those clocks reach only the
 partitions, so the top has no pix_clk crossings, and the four pix_clk never
 meet.
+
+When both levels are timed flat, the partitions' own crossings appear as
+top paths, and the top's files carry no bound for pix_clk into core_clk,
+because the partition views hide it. ``placitas_xtc.flat.sdc`` gives that
+crossing the partition's bound and reason, and only the flat timing check
+reads it. Without it the flat run timed the crossing in one period and
+failed by 172 ps (runs/flat-1.rst).
 
 Scan
 ----

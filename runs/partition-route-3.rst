@@ -72,7 +72,9 @@ Open
 ----
 
 - The figures of this run are not recorded in the sign-off record, so the
-  check record fails until a run with ``--record`` is committed.
+  check record fails until a run with ``--record`` is committed. That run
+  came next and passed (runs/signoff-xtc_partition-1.txt), and the run after
+  the slice change passed again (runs/signoff-xtc_partition-2.txt).
 - The hold slack after routing (9.6 ps in the flow, 10.1 ps at sign-off)
   sits at the 10 ps margin that was asked of the repair, because routing
   takes a few ps back. No repair runs on the routed wires yet.
