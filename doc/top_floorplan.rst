@@ -302,10 +302,13 @@ Open items
 ----------
 
 * After extraction the router's timer reads three LMS engine endpoints short
-  by up to 5.4 ps (b_product and lms_q registers). No ECO stage has been run
-  on them.
-* The drop is computed at placement with the default activity and fixed
-  figures for the banks and partitions, not with the workload.
+  by up to 5.4 ps (b_product and lms_q registers). Sign-off, with its own
+  extraction, reads +3.5 ps on the same layout, and flat timing agrees
+  (runs/flat-1.rst). No ECO stage has been run, so the margin stays thin.
+* The drop above is computed at placement with the default activity and
+  fixed figures for the banks and partitions. Sign-off, with the workload
+  and the assumed bump map of the integration notes, reads 1.40% on VDD and
+  0.89% on VSS.
 * The global route is most crowded at the top of the banks between pairs 0
   and 1, 129% of what detailed routing can fill at the west edge of
   u_bank1_a, where top-route-3 left its router markers. This run routed it
