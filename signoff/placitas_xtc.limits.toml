@@ -1,7 +1,7 @@
 # Placitas-XTC top: four partitions, eight coefficient banks, the LMS engine and the register port.
 kind = "block"
 kit = "asap7"
-cells = 28000                 # ceiling: twice the top's own estimate of 14,000
+cells = 50000                 # ceiling: twice the top's corrected estimate of 25,000
 
 [limits]
 ir_drop_pct = 1.5             # 2.5% per rail shared: 1.5% at the top, 1.0% inside each partition
@@ -77,3 +77,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_beam_mpixel_per_s"
 min = 62.5
+
+# OUTLINE, FIXED AT RTL FREEZE: 316.656 x 198.720 um
+[[goal]]
+figure = "die_area_um2"
+max = 62926
