@@ -42,6 +42,19 @@ scan_out[18:0]               out   shift     north    chain outputs
 The ADC inputs are sampled on the falling edge of pix_clkG. The ADC data are
 valid from 0.90 ns to 2.10 ns after the rising edge of pix_clkG at the pin.
 
+The forwarded pix_clkG must have a duty cycle of 45% to 55% at the pin, so
+that its falling edge comes 0.90 to 1.10 ns after the rising edge. The range
+covers the duty-cycle distortion of a differential forwarded clock through
+the receiver and the board, about 100 ps each way at 500 MHz. The early
+extreme sets the capture's setup, and the capture registers are clocked late
+enough to keep margin there (constraints document, ADC capture). The late
+extreme only takes hold margin, of which the capture keeps about 0.8 ns.
+
+The four groups' frame starts must reach the pins within 12 ns of each other.
+With the crossing's uncertainty of two core_clk cycles, their frame-start sets
+then reach frame control within 17 cycles of each other, so a group that
+rejoins after its reset or enable does so at the first frame start.
+
 Chains 4G to 4G+3 run through partition G (pix rising, pix falling, core,
 core), chains 16 and 17 through the top's core_clk registers and chain 18
 through its reg_clk registers.
@@ -75,6 +88,29 @@ without acknowledge, while core_clk logic is in reset, while a held condition
 below lasts, and while reg_rst_n is low. Addresses are word addresses.
 Unlisted addresses read as zero and ignore writes, and are acknowledged.
 Unused bits read as zero.
+
+With every clock running and no reset asserted, an access ends within the
+times below, counted from cfg_req to cfg_ack. The longest is a coefficient
+write in OLDER: it waits for the copy, which then runs in every cycle that
+no pass reads the active bank, also outside the flyback. Passes read the
+active bank 16 cycles in every 18 on average, so the 258 cycles of the copy
+fit in 2,754 cycles at full scan rate even after a frame-start wait has
+queued sets.
+
+===================================== ====================================================
+Access                                Longest time, clocks running, no reset
+===================================== ====================================================
+register, counter, shadow read         10 reg_clk cycles
+dark offset                            10 reg_clk cycles and 4 pix_clk cycles
+coefficient access in RESTORE          10 reg_clk cycles and 300 core_clk cycles after
+                                       core reset ends
+coefficient write in OLDER             10 reg_clk cycles and 3,000 core_clk cycles
+                                       (2.77 us in all)
+===================================== ====================================================
+
+A dark-offset access also waits while its group's pix reset is asserted, and
+any access waits while core_rst_n or reg_rst_n is asserted. These waits end
+with the reset.
 
 Registers
 ~~~~~~~~~
@@ -137,7 +173,8 @@ on one shadow row                 carried out one after the other, the register 
                                   when they would start in the same cycle. The order is
                                   otherwise free; the row ends as the two in that order.
 coefficient write in OLDER        held without acknowledge until the copy ends (EQUAL),
-                                  then written; the state becomes NEWER
+                                  then written; the state becomes NEWER. While it
+                                  waits the copy also runs outside the flyback.
 coefficient access in RESTORE     held until the copy ends
 coefficient write and frame-start no write straddles a swap. A frame-start pass waits for
 pass                              the slice to be idle; a write that has not started by

@@ -127,7 +127,10 @@ therefore entered only when the two banks of every pair hold the same rows.
 In OLDER an LMS update is dropped and counted in LMS_DROPPED, and a
 coefficient write from the register port is held without acknowledge until
 the copy has made the state EQUAL. It is then carried out and makes the state
-NEWER. Shadow reads from the register port are served in OLDER.
+NEWER. While such a write waits, the copy also runs outside the flyback, so
+that the write is acknowledged in bounded time whether or not the scan goes
+on (see the interface document for the bound). Shadow reads from the
+register port are served in OLDER.
 
 While CTRL.LOAD_OPEN is set a frame start never swaps the banks, so that a
 host can load a whole set of coefficients and release it at once by clearing
@@ -139,8 +142,8 @@ Flyback copy
 
 In OLDER the copy reads one row per cycle from every active bank and writes
 it to the same row of the shadow one cycle later. It runs while
-``seq_flyback`` is high, in cycles in which no pass reads the active bank and
-the register port uses neither bank. It is never abandoned. A flyback that
+``seq_flyback`` is high or a coefficient write waits, in cycles in which no
+pass reads the active bank and the register port uses neither bank. It is never abandoned. A flyback that
 ends first leaves the copy at the row it reached, and the copy resumes there
 at the next flyback. This is exact, because nothing writes the active bank
 and nothing writes the shadow in OLDER. STATUS.COPY_ROW shows the next row to
@@ -232,13 +235,22 @@ Each cycle frame_ctrl looks at the heads of the FIFOs:
   leaves the included set. The included groups then start together at the
   next frame start, so a missing adc_sof in one group loses that frame in
   every group and nothing else.
-- A group that is enabled and out of reset but not included discards every
-  head that is not a frame start, and holds a frame-start head. It joins at
-  the first frame-start pass at which it holds a frame-start head. If it
-  holds a frame start while a pass of other sets starts, or has held it for
-  36 cycles without joining, its head is discarded. The second rule keeps a
-  group whose frame start arrives after the others' last pass of a frame
-  from joining the next frame with the previous frame's sets.
+- A group that is enabled and out of reset but not included (a waiting
+  group) discards every head that is not a frame start, and holds a
+  frame-start head. It joins at the first frame-start pass at which it holds
+  a frame-start head.
+- A frame-start pass of the included groups waits until every waiting group
+  holds a frame-start head, or until an included group has held its
+  frame-start head for 17 cycles. The pix clocks are mesochronous, so a
+  rejoining group's frame start comes at the same offset from the others'
+  in every frame. A group whose frame-start head is ready up to 17 cycles
+  after the first included group's therefore joins at the first frame start,
+  and one whose head comes earlier is held until that pass.
+- A waiting group that has held a frame-start head for 36 cycles without
+  joining discards it while some group is included. Its later sets are then
+  discarded up to its next frame start, so a group whose frame start comes
+  more than 17 cycles after the others' in every frame stays out, and
+  STATUS.INCLUDED shows it.
 - When no group is included, the groups wait until every enabled group that
   is out of reset holds a frame-start head, or until one has held it for 36
   cycles, and those that hold one start a frame-start pass and join.
