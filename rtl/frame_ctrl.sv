@@ -35,6 +35,7 @@ module frame_ctrl
   // SLICES, ENGINE AND REGISTER FILE
   input  logic                    busy,           // a slice holds an operation
   input  logic                    coef_busy,      // a coefficient access of the register port is under way
+  input  logic                    coef_wait,      // a coefficient write of the register port waits for EQUAL
   input  logic [GROUPS-1:0]       shadow_write,   // a slice writes its shadow bank in this cycle
   output logic                    hold,           // a frame-start pass waits, so no new slice operation
 
@@ -51,6 +52,7 @@ module frame_ctrl
 
   localparam int AGE_W     = 6;
   localparam int AGE_LIMIT = 35;        // held in the 35 cycles before this one
+  localparam int JOIN_WAIT = 17;        // a frame-start pass waits this long for a rejoining group
 
   logic                    restore;
   logic [GROUPS-1:0]       live;
@@ -61,6 +63,7 @@ module frame_ctrl
   logic [GROUPS-1:0]       candidate_sof;
   logic [GROUPS-1:0]       held;
   logic [GROUPS-1:0]       aged;
+  logic [GROUPS-1:0]       join_aged;
 
   logic                    any_member;
   logic                    all_heads;
@@ -73,6 +76,7 @@ module frame_ctrl
   logic                    stall;
   logic                    lost;
   logic                    frame_start_wanted;
+  logic                    join_wait;
 
   logic                    pass_on;
   logic [3:0]              pass_row;
@@ -88,7 +92,6 @@ module frame_ctrl
   logic [GROUPS-1:0]       flush_next;
 
   logic [GROUPS-1:0]       resync;
-  logic [GROUPS-1:0]       missed;         // a candidate held a frame start as other sets started
   logic [GROUPS-1:0]       flush;          // heads of a lost frame, dropped in this cycle
   logic [GROUPS-1:0]       skip;           // heads popped or flushed, not looked at
   logic [AGE_W-1:0]        age [GROUPS];
@@ -114,7 +117,8 @@ module frame_ctrl
   assign held       = (member & pass_head) | candidate_sof;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_aged
-    assign aged[group] = held[group] && (age[group] >= AGE_W'(AGE_LIMIT));
+    assign aged[group]      = held[group] && (age[group] >= AGE_W'(AGE_LIMIT));
+    assign join_aged[group] = held[group] && (age[group] >= AGE_W'(JOIN_WAIT));
   end
 
   // PASS DECISION
@@ -131,10 +135,14 @@ module frame_ctrl
                               && ((&(candidate_sof | ~candidate)) || (|(candidate_sof & aged)));
 
   assign frame_start_wanted = !restore && (member_start_ready || join_ready);
+
+  // The pix clocks are mesochronous, so a rejoining group's frame start lags the others' by the
+  // same few cycles in every frame. Without this wait it would miss every frame start.
+  assign join_wait = member_start_ready && (|(candidate & ~candidate_sof)) && !(|(member & join_aged));
   assign lost               = !restore && (disagree || stall);
 
   assign spacing_ok       = !pass_on || (pass_row == 4'd15);
-  assign frame_start_pass = frame_start_wanted && pending && quiet && spacing_ok;
+  assign frame_start_pass = frame_start_wanted && pending && quiet && spacing_ok && !join_wait;
   assign normal_pass      = !restore && normal_ready && spacing_ok;
   assign start            = frame_start_pass || normal_pass;
   assign learn            = lms_en && ((kind_q == 2'd1) || (kind_q == 2'd2));
@@ -158,7 +166,7 @@ module frame_ctrl
   assign discard  = (flush & set_ready)
                     | (head & ({GROUPS{restore}}
                                | ~live
-                               | (candidate & (~set_sof | missed | ({GROUPS{any_member}} & aged)))
+                               | (candidate & (~set_sof | ({GROUPS{any_member}} & aged)))
                                | (member & resync & ~set_sof)));
   assign pop_next = start ? pass_pop : discard;
 
@@ -167,7 +175,6 @@ module frame_ctrl
     if (!rst_n) begin
       included <= '0;
       resync   <= '0;
-      missed   <= '0;
       flush    <= '0;
       skip     <= '0;
     end else begin
@@ -183,12 +190,6 @@ module frame_ctrl
       end else begin
         included <= member;
         resync   <= resync & member;
-      end
-
-      if (normal_pass) begin
-        missed <= candidate_sof;
-      end else begin
-        missed <= missed & candidate & ~pop_next;
       end
 
       flush <= flush_next;
@@ -292,7 +293,9 @@ module frame_ctrl
 
   // COPY
   // The copy reads every active bank in cycle t and the bank controllers write the shadows in t+1.
-  assign copy_run     = restore || ((state == BANK_OLDER) && flyback_q);
+  // A held coefficient write lets the copy run outside the flyback too, so that the register port
+  // is never blocked for longer than one copy.
+  assign copy_run     = restore || ((state == BANK_OLDER) && (flyback_q || coef_wait));
   assign copy_rd_next = copy_run && !copy_row[8] && !pass_rd_next && !coef_busy;
   assign copy_done    = copy_row[8] && copy_wr && !copy_rd;
 

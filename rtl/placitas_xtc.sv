@@ -121,6 +121,7 @@ module placitas_xtc
   logic                          busy;
   logic [GROUPS-1:0]             slice_busy;
   logic                          coef_busy;
+  logic                          coef_wait;
 
   // ACTIVE PORT
   logic                          pass_rd_next;
@@ -429,6 +430,7 @@ module placitas_xtc
     .active_next   (active_next),
     .busy          (busy),
     .coef_busy     (coef_busy),
+    .coef_wait     (coef_wait),
     .shadow_write  (shadow_write),
     .hold          (hold),
     .state         (bank_state),
@@ -521,7 +523,8 @@ module placitas_xtc
     .coef_rdata    (coef_rdata),
     .act_done      (act_done),
     .act_rdata     (act_rdata),
-    .coef_busy     (coef_busy)
+    .coef_busy     (coef_busy),
+    .coef_wait     (coef_wait)
   );
 
   // PAIR 0

@@ -53,7 +53,8 @@ module reg_file
   input  logic [GROUPS*(COEF_W+1)-1:0] coef_rdata,
   input  logic [GROUPS-1:0]          act_done,
   input  logic [GROUPS*(COEF_W+1)-1:0] act_rdata,
-  output logic                       coef_busy       // the banks are in use for a coefficient access
+  output logic                       coef_busy,      // the banks are in use for a coefficient access
+  output logic                       coef_wait       // a shadow write waits for the state EQUAL
 );
 
   localparam logic [31:0] ID_VALUE   = 32'h5854_0000 + 32'(TAPS);
@@ -180,6 +181,7 @@ module reg_file
   // A shadow write waits in OLDER, and every coefficient access waits in RESTORE, without holding
   // coef_busy, so the copy that ends those states can run.
   assign write_ok  = (state == BANK_EQUAL) || (state == BANK_NEWER);
+  assign coef_wait = (access == ST_COEF) && coef_we && !role_active && (state == BANK_OLDER);
   assign coef_busy = ((access == ST_COEF_SLICE) && (coef_we ? write_ok : (state != BANK_RESTORE)))
                      || (access == ST_COEF_ACTIVE);
 
