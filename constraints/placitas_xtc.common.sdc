@@ -12,6 +12,17 @@ if {![info exists ::timing_views] || !$::timing_views} {
   source [file join [file dirname [info script]] placitas_xtc.drive.sdc]
 }
 
+# DUTY CYCLE
+# Each forwarded pix_clkG may run at 45% to 55% duty, so its falling edge is taken 5% of the period
+# early for setup and 5% late for hold. Left out of the timing views, as at the partition.
+if {![info exists ::timing_views] || !$::timing_views} {
+  foreach clock [get_clocks pix_clk*] {
+    set duty_shift [expr {0.05 * [get_property $clock period]}]
+    set_clock_latency -source -early -fall [expr {-$duty_shift}] $clock
+    set_clock_latency -source -late -fall $duty_shift $clock
+  }
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -11,6 +11,16 @@ if {![info exists ::timing_views] || !$::timing_views} {
   source [file join [file dirname [info script]] xtc_partition.drive.sdc]
 }
 
+# DUTY CYCLE
+# The forwarded pix_clk may run at 45% to 55% duty, so its falling edge is taken 5% of the period
+# early for setup and 5% late for hold. Left out of the timing views, since the top applies it at
+# its own pix_clk ports.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set duty_shift [expr {0.05 * [get_property [get_clocks pix_clk] period]}]
+  set_clock_latency -source -early -fall [expr {-$duty_shift}] [get_clocks pix_clk]
+  set_clock_latency -source -late -fall $duty_shift [get_clocks pix_clk]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

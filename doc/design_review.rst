@@ -46,6 +46,20 @@ C2        A frame start in the middle of a host load        serious   CTRL.LOAD_
 C3        A core reset in OLDER leaves the state EQUAL      serious   Core reset enters RESTORE: active (bank A) is        bench ``core_reset``
           while the banks differ; a later swap brings                 copied to the shadow at once, sets are discarded
           rows of two generations live.                               and coefficient accesses held until it ends.
+C4        A group that rejoins with its frame start a few   serious   A frame-start pass waits up to 17 cycles for every   bench ``lag``
+          cycles after the others' has it discarded at                waiting group's frame-start head. The interface
+          the next pass; the lag is the same every frame,             bounds the groups' frame starts to 12 ns apart at
+          so the group never rejoins.                                 the pins.
+C5        A coefficient write in OLDER waits for a copy     serious   While such a write waits, the copy also runs outside bench ``regstall``
+          that runs only in flyback, so with the scan                 the flyback. The interface gives the longest access
+          stopped after a swap the register port is                   (2.77 us with every clock running).
+          blocked until a reset.
+C6        The falling-edge capture assumes a 50% duty       serious   The interface requires 45% to 55%. The constraints   sign-off timing of adc*
+          cycle; at 45% it fails by about 57 ps with 100              take the falling edge 5% early for setup and 5% late ports, both modes; clock
+          ps of capture insertion.                                    for hold, and the partition's pix_clk tree is        insertion scripts
+                                                                      delayed at its root so that the capture gets at
+                                                                      least 210 ps of insertion at SS inside the
+                                                                      partition.
 ========= ================================================= ========= ==================================================== =============================
 
 Also checked and found sound: occupancy of 16 in 18 cycles; LMS capacity of

@@ -473,8 +473,9 @@ halo                              partition register to partition register
 
 The ADC budget is taken against pix_clk at the pin. The falling-edge capture
 puts the sampling point inside the data window for a capture insertion from
-100 to 350 ps at SS, so the capture registers get at least 100 ps of
-insertion. Every other port budget counts from the mean clock arrival at the
+100 to 350 ps at SS with a 50% duty cycle. The interface allows 45% to 55%,
+which moves the falling edge by 100 ps either way, so the capture registers
+get at least 230 ps of insertion at SS over both levels. Every other port budget counts from the mean clock arrival at the
 port's registers, so the registers of one interface stay within 30 ps of
 their mean.
 

@@ -8,7 +8,7 @@ unset_timing_derate
 # falling-edge ADC capture registers, which are timed against the pin.
 set limits {
   core_clk {insertion 595 skew 100}
-  pix_clk* {insertion 350 skew 80 capture 100}
+  pix_clk* {insertion 350 skew 80 capture 230}
 }
 set capture_pattern {*u_adc_capture.*}
 

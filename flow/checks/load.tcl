@@ -89,7 +89,8 @@ proc register_insertions {clock edge} {
   dict for {group pins} $schedule_pins {
     foreach pin $pins { dict set aside [get_full_name $pin] $group }
   }
-  set edge_time [clock_edge_time $clock $edge]
+  # From the edge at the clock's port, so that a source latency (the pix_clk duty cycle) is left out
+  set edge_time [get_property [lindex [get_property $clock sources] 0] arrival_max_$edge]
   set found {}
   foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
     set name [get_full_name $pin]

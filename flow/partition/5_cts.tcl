@@ -56,6 +56,15 @@ dict for {net pins} $capture_pins {
     -buffer_name capture_clock_buf -net_name capture_clock
 }
 puts "Capture offset: [dict size $capture_pins] buffers"
+
+# PIX_CLK ROOT DELAY
+# The capture registers need their insertion to cover the early falling edge of a 45% duty cycle.
+# A chain at the root delays the whole pix_clk tree, so that its spread stays as built.
+foreach cell $PIX_ROOT_DELAY {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports pix_clk]] -filter "direction == input"]
+  insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name pix_root_delay -net_name pix_root
+}
+puts "Root delay: [llength $PIX_ROOT_DELAY] buffers"
 detailed_placement
 
 # Port budgets count from the registers' mean arrival once the tree stands,

@@ -1,16 +1,20 @@
 # Insertion at the register clock pins at one scene, by clock and active
-# edge: {{clock edge} {{early late} ...}}, taken from the ideal clock edge.
+# edge: {{clock edge} {{early late} ...}}, taken from the edge at the clock's
+# port, so that a source latency (the pix_clk duty cycle) is left out.
 proc clock_insertion {scene} {
   set found {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set half [expr {[get_property $clock period] / 2}]
-    foreach edge {rise fall} pattern [list "\\($name \\^\\) r (\\S+):(\\S+)" "\\($name v\\) r \\S+ f (\\S+):(\\S+)"] \
-        at [list 0.0 $half] {
+    set port [lindex [get_property $clock sources] 0]
+    foreach edge {rise fall} pattern [list "\\($name \\^\\) r (\\S+):(\\S+)" "\\($name v\\) r \\S+ f (\\S+):(\\S+)"] {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $port]
+      if {![regexp $pattern $text -> port_early port_late]} {
+        error "no $edge arrival of $name at its port"
+      }
       foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
         with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
         if {[regexp $pattern $text -> early late]} {
-          dict lappend found [list $name $edge] [list [expr {$early - $at}] [expr {$late - $at}]]
+          dict lappend found [list $name $edge] [list [expr {$early - $port_early}] [expr {$late - $port_late}]]
         }
       }
     }

@@ -71,4 +71,5 @@ set ROUTING_LAYER_ADJUSTMENT 0.25
 
 # TIMING
 set CLOCK_WIRE_LAYER M5
-set CAPTURE_INSERTION 100            ;# ps at SS, least planned for the ADC capture
+set CAPTURE_INSERTION 210            ;# ps at SS, least planned for the ADC capture
+set PIX_ROOT_DELAY {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}

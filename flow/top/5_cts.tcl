@@ -231,7 +231,7 @@ check_placement -verbose
 set CORE_INSERTION_LIMIT 595
 set CORE_SKEW_LIMIT 100
 set PIXEL_INSERTION_LIMIT 350
-set CAPTURE_INSERTION 100            ;# least, at the ADC capture registers
+set CAPTURE_INSERTION 230            ;# least, at the ADC capture registers
 estimate_parasitics -placement
 set failures {}
 foreach scene {func_ss func_ff} {
