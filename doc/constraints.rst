@@ -116,7 +116,7 @@ leave the latency out, because the top applies its own at its pix_clk ports.
 
 With the edge at 0.90 ns, the capture's setup slack is about 0.95 L - 152 ps
 for a capture insertion L at SS. The partition therefore delays its whole
-pix_clk tree at the root by a chain of four buffers (PIX_ROOT_DELAY in the
+pix_clk tree at the root by a chain of five buffers (PIX_ROOT_DELAY in the
 partition settings), which puts L at 210 ps or more inside the partition and
 keeps the tree's spread as built. Hold keeps about 0.8 ns at the late edge.
 The insertion scripts measure from the edge at the clock's port, so the
