@@ -57,6 +57,13 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
 
+# gatesyn's layout estimate misreads the top's core_clk to reg_clk bound (-ignore_clock_latency over
+# two reg_clk periods) as a 146 ps miss of core_clk, and then relaxes the whole of core_clk
+# (FLOW-042). Synthesis leaves that crossing out; layout and sign-off time it by the constraints.
+if {$level eq "top"} {
+  set_false_path -from [get_clocks core_clk] -to [get_clocks reg_clk]
+}
+
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -stages $out/stages
