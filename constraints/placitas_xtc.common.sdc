@@ -72,11 +72,18 @@ foreach {clock chains} {
 } {
   set outside [at_mean_arrival $clock]
   set inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
-  set outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
   set_input_delay {*}$outside -max $scan_budget $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max $scan_budget $outputs
-  set_output_delay {*}$outside -min 0 $outputs
+
+  # The pix_clk registers sit inside the partitions, whose mean arrival can't be seen from here, so
+  # the pix chains count from the pin. The falling-edge chains (4G+1) end on the falling edge and
+  # are taken against it, or their half cycle would also have to carry the partition's insertion.
+  foreach chain $chains {
+    set output [get_ports [format {scan_out[%d]} $chain]]
+    set edge [expr {[string match pix_clk* $clock] && $chain % 4 == 1 ? {-clock_fall} : {}}]
+    set_output_delay {*}$outside {*}$edge -max $scan_budget $output
+    set_output_delay {*}$outside {*}$edge -min 0 $output
+  }
 }
 
 # RESETS
