@@ -44,6 +44,11 @@ set core_target [expr {$scan_area / ($CORE_UTILIZATION / 100.0)}]
 set core_width [expr {sqrt($core_target / $CORE_ASPECT_RATIO)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_target / ($sites * $site_width) / $row_height))}]
+
+# The outline is fixed at RTL freeze, and the utilization above only reports against it
+puts [format "Outline from utilization: %d rows of %d sites" $rows $sites]
+set sites $CORE_SITES
+set rows $CORE_ROWS
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]

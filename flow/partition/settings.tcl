@@ -16,6 +16,8 @@ set NUM_CORES 8
 
 # FLOORPLAN
 set CORE_UTILIZATION 58
+set CORE_SITES 1231                  ;# outline fixed at RTL freeze: 68.634 x 68.850 um
+set CORE_ROWS 247
 set CORE_ASPECT_RATIO 1.0
 set CORE_MARGIN 1.08                 ;# four rows, twenty sites
 set PLACE_SITE asap7sc7p5t
