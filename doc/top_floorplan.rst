@@ -304,7 +304,8 @@ Open items
 * After extraction the router's timer reads three LMS engine endpoints short
   by up to 5.4 ps (b_product and lms_q registers). Sign-off, with its own
   extraction, reads +3.5 ps on the same layout, and flat timing agrees
-  (runs/flat-1.rst). No ECO stage has been run, so the margin stays thin.
+  (runs/flat-1.rst). The ECO stage after routing reaches only +1.6 ps on the
+  router's timer (runs/eco-1.rst), so the margin stays thin.
 * The drop above is computed at placement with the default activity and
   fixed figures for the banks and partitions. Sign-off, with the workload
   and the assumed bump map of the integration notes, reads 1.40% on VDD and

@@ -10,3 +10,5 @@ top-place-9,top,f29b48f,placement,-282.6,-60778.4,,,,,,TAPS 9 at density 0.50 wi
 top-route-4,top,009215d-dirty,final,36.2,0,6.8,0,1,4278.6,31252,TAPS 7 at density 0.50; hold bands removed before fill so every channel row reaches its taps; lvs wells and slew now pass; banks -79 to -84 ps against all registers once extracted
 top-cts-strip,top,8c6af83-dirty,clock tree,-429.2,-256505.6,3.4,,,6049.1,,TAPS 9 trial with the banks at the north edge and the LMS engine with frame control and register file in the middle of the strip; the engine's queues and multipliers pulled apart; dropped
 top-route-5,top,58ce270,final,3.5,0,8.4,0,0,5467.7,24495,TAPS 9; slice registers the register word; port buffers in rows under the partitions; channels between partitions blocked; routed with no marker; setup and hold are sign-off's
+eco-1,partition,ec18dd5-dirty,eco,23.2,0,10.4,0,0,,,ECO after routing on partition-route-3 at margins of 23 and 10 ps; one hold buffer resized; 2 nets routed again; router's timer
+eco-1,top,ec18dd5-dirty,eco,1.6,0,12.1,0,0,,,ECO after routing on top-route-5 at margins of 28 and 12 ps; setup repair stopped at +1.6 ps; 10 hold buffers and 27 cells resized; 1154 nets routed again in 55 to 71 s of detailed routing; router's timer

@@ -4,7 +4,7 @@ set_thread_count $NUM_CORES
 # READ DESIGN
 set FAST_LIB_FILES [string map {_SS_ _FF_} $LIB_FILES]
 foreach lib [concat $LIB_FILES $FAST_LIB_FILES] { read_liberty $lib }
-read_db $::env(RESULTS_DIR)/6_route.odb
+read_db $::env(RESULTS_DIR)/6_eco.odb
 set_mode shift
 set_mode func
 define_scene func_ss -mode func -liberty $LIB_FILES

@@ -12,7 +12,7 @@ foreach vt $VT_LIST {
   }
 }
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set NUM_CORES 8
+set NUM_CORES [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 # FLOORPLAN
 set CORE_UTILIZATION 58
@@ -75,3 +75,12 @@ set ROUTING_LAYER_ADJUSTMENT 0.25
 set CLOCK_WIRE_LAYER M5
 set CAPTURE_INSERTION 210            ;# ps at SS, least planned for the ADC capture
 set PIX_ROOT_DELAY [lrepeat 5 BUFx2_ASAP7_75t_R]
+
+# ECO MARGINS
+# The ECO stage after routing repairs to these slacks, in ps on the router's
+# own extraction. A layout that meets them meets sign-off with at least
+# 20 ps of setup at SS (runs/correlation-1.rst).
+# Hold keeps 10 ps, since flat timing reads hold inside the block some 5 ps
+# worse than the block alone.
+set ECO_SETUP_MARGIN 23
+set ECO_HOLD_MARGIN 10

@@ -9,7 +9,7 @@ foreach lib [concat $LIB_FILES $ADDITIONAL_LIBS $FAST_LIB_FILES] { read_liberty 
 foreach lib $FAST_ADDITIONAL_LIBS {
   if {$lib ni $ADDITIONAL_LIBS} { read_liberty $lib }
 }
-read_db $::env(RESULTS_DIR)/6_route.odb
+read_db $::env(RESULTS_DIR)/6_eco.odb
 set_mode shift
 set_mode func
 define_scene func_ss -mode func -liberty [concat $LIB_FILES $ADDITIONAL_LIBS]

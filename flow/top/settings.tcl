@@ -14,7 +14,7 @@ foreach vt $VT_LIST {
 set ADDITIONAL_LEFS $::env(ADDITIONAL_LEFS)     ;# bank macro, partition abstract
 set ADDITIONAL_LIBS $::env(ADDITIONAL_LIBS)     ;# bank macro, partition view if there is one
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set NUM_CORES 8
+set NUM_CORES [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 # FLOORPLAN
 set PLACE_SITE asap7sc7p5t
@@ -110,3 +110,10 @@ set REPORT_PATHS {
   {pixel_out {-to [get_ports pixel*]}}
   {seq_in    {-from [get_ports seq_*]}}
 }
+
+# ECO MARGINS
+# The ECO stage after routing repairs to these slacks, in ps on the router's
+# own extraction. A layout that meets them meets sign-off with at least
+# 20 ps of setup at SS (runs/correlation-1.rst).
+set ECO_SETUP_MARGIN 28
+set ECO_HOLD_MARGIN 12
