@@ -12,12 +12,20 @@ PART_VIEWS := $(PART)/views/xtc_partition.lef $(foreach corner,$(PART_CORNERS),$
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it
 PART_CTS_ARGS := -max_skew 30
 
+# laypnr's repair moves cells along late paths and may place a crowded die
+# again; after routing only new and resized cells may move. Its hold repair
+# also pads ends that meet the margin narrowly, some 200 buffers for one
+# missed end at the partition, unless told to mend only the misses.
+ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again
+ECO_HOLD_ARGS := -hold_missed_only
+
 PART_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART) \
   SYNTH_NETLIST_FILES=$(PART)/synth.v SDC_FILE=$(PART_SDC) SDC_SHIFT_FILE=$(PART_SHIFT_SDC) \
-  CTS_ARGS="$(PART_CTS_ARGS)"
+  CTS_ARGS="$(PART_CTS_ARGS)" ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
+  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 
 .PHONY: floorplan-partition place-partition picture-partition check-partition FORCE
-.PHONY: cts-partition route-partition final-partition gds-partition views-partition
+.PHONY: cts-partition route-partition eco-partition final-partition gds-partition views-partition
 
 floorplan-partition: $(PART)/1_floorplan.odb
 place-partition: $(PART)/4_place.odb
@@ -25,6 +33,7 @@ picture-partition: $(PART)/4_place.png
 check-partition: $(PART)/check_floorplan.log
 cts-partition: $(PART)/5_cts.odb
 route-partition: $(PART)/6_route.odb
+eco-partition: $(PART)/6_eco.odb
 final-partition: $(PART)/final.odb
 gds-partition: $(PART)/final.gds
 views-partition: $(PART_VIEWS)
@@ -64,7 +73,10 @@ $(PART)/5_cts.sum: $(PART)/4_place.odb $(PART_FLOW)/5_cts.tcl $(PART_FLOW)/clock
 $(PART)/6_route.sum: $(PART)/5_cts.odb $(PART_FLOW)/6_route.tcl $(PART_FLOW)/clock_report.tcl \
   $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
 	$(part_checksums)
-$(PART)/7_finish.sum: $(PART)/6_route.odb $(PART_FLOW)/7_finish.tcl $(PART_FLOW)/clock_report.tcl \
+$(PART)/6_eco.sum: $(PART)/6_route.odb $(PART_FLOW)/6_eco.tcl flow/eco.tcl \
+  $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
+	$(part_checksums)
+$(PART)/7_finish.sum: $(PART)/6_eco.odb $(PART_FLOW)/7_finish.tcl $(PART_FLOW)/clock_report.tcl \
   $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
 	$(part_checksums)
 $(PART)/gds.sum: $(PART)/final.def flow/gds_merge.py FORCE
@@ -93,6 +105,10 @@ $(PART)/5_cts.odb $(PART)/5_cts.def &: $(PART)/5_cts.sum
 $(PART)/6_route.odb $(PART)/6_route.def &: $(PART)/6_route.sum
 	$(call part_stage,6_route)
 	@grep -E "^worst slack|^tns|^Global route overflow|^Router markers" $(PART)/logs/6_route.log | tail -n 6
+
+$(PART)/6_eco.odb $(PART)/6_eco.def &: $(PART)/6_eco.sum
+	$(call part_stage,6_eco)
+	@sed -n '/^scene/,$$p' $(PART)/reports/eco.txt
 
 $(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.spef &: $(PART)/7_finish.sum
 	$(call part_stage,7_finish)

@@ -17,10 +17,11 @@ TOP_CTS_ARGS := -max_skew 40
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
   SYNTH_NETLIST_FILES=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) SDC_SHIFT_FILE=$(TOP_SHIFT_SDC) \
   ADDITIONAL_LEFS="$(BANK_LEF) $(PARTITION_LEF)" ADDITIONAL_LIBS="$(BANK_LIB) $(PARTITION_LIB)" \
-  ADDITIONAL_FAST_LIBS="$(BANK_LIB) $(PARTITION_FAST_LIB)" CTS_ARGS="$(TOP_CTS_ARGS)"
+  ADDITIONAL_FAST_LIBS="$(BANK_LIB) $(PARTITION_FAST_LIB)" CTS_ARGS="$(TOP_CTS_ARGS)" \
+  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 
 .PHONY: floorplan-top place-top picture-top check-top FORCE
-.PHONY: cts-top route-top final-top gds-top
+.PHONY: cts-top route-top eco-top final-top gds-top
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/4_place.odb
@@ -28,6 +29,7 @@ picture-top: $(TOP)/4_place.png
 check-top: $(TOP)/check_floorplan.log
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
+eco-top: $(TOP)/6_eco.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
@@ -63,7 +65,10 @@ $(TOP)/5_cts.sum: $(TOP)/4_place.odb $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(TO
 $(TOP)/6_route.sum: $(TOP)/5_cts.odb $(TOP_FLOW)/6_route.tcl $(TOP_FLOW)/clocks.tcl \
   $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
 	$(top_checksums)
-$(TOP)/7_finish.sum: $(TOP)/6_route.odb $(TOP_FLOW)/7_finish.tcl $(TOP_FLOW)/clocks.tcl \
+$(TOP)/6_eco.sum: $(TOP)/6_route.odb $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(TOP_FLOW)/6_eco.tcl flow/eco.tcl \
+  $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
+	$(top_checksums)
+$(TOP)/7_finish.sum: $(TOP)/6_eco.odb $(TOP_FLOW)/7_finish.tcl $(TOP_FLOW)/clocks.tcl \
   $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
 	$(top_checksums)
 $(TOP)/gds.sum: $(TOP)/final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/gds_merge.py FORCE
@@ -94,6 +99,10 @@ $(TOP)/5_cts.odb $(TOP)/5_cts.def &: $(TOP)/5_cts.sum
 $(TOP)/6_route.odb $(TOP)/6_route.def &: $(TOP)/6_route.sum
 	$(call top_stage,6_route)
 	@grep -E "^Global route overflow|^Router markers|both levels|^worst slack|^tns" $(TOP)/logs/6_route.log | tail -n 8
+
+$(TOP)/6_eco.odb $(TOP)/6_eco.def &: $(TOP)/6_eco.sum
+	$(call top_stage,6_eco)
+	@sed -n '/^scene/,$$p' $(TOP)/reports/eco.txt
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/7_finish.sum
 	$(call top_stage,7_finish)
