@@ -83,8 +83,8 @@ report_worst_slack -min
 # Hold is repaired to 10 ps. Sign-off extracts the wires afresh, and flat
 # timing at the top reads hold inside the block some 5 ps worse than the
 # block alone, so the margin covers both.
-set SETUP_MARGIN 10
-set HOLD_MARGIN 10
+set SETUP_MARGIN $REPAIR_SETUP_MARGIN
+set HOLD_MARGIN $REPAIR_HOLD_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 
 set before_hold {}

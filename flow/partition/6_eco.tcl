@@ -49,7 +49,7 @@ set SPEF $::env(RESULTS_DIR)/6_eco.spef
 time_extracted $SPEF
 set before [scene_slacks $SCENES]
 set after $before
-set missed [missed_margins $before $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN]
+set missed [missed_margins $before $REPAIR_SETUP_MARGIN $REPAIR_HOLD_MARGIN]
 puts "Before ECO:"
 report_worst_slack -max
 report_worst_slack -min
@@ -58,7 +58,7 @@ report_tns
 set changes {}
 set notes {}
 if {![llength $missed]} {
-  puts "No change: every scene meets setup by $ECO_SETUP_MARGIN ps and hold by $ECO_HOLD_MARGIN ps"
+  puts "No change: every scene meets setup by $REPAIR_SETUP_MARGIN ps and hold by $REPAIR_HOLD_MARGIN ps"
 } else {
   # REPAIR
   # ECO_REPAIR_ARGS and ECO_HOLD_ARGS carry the router's own options that
@@ -69,10 +69,10 @@ if {![llength $missed]} {
   set unwired [unwired_nets $block]
   global_route -start_incremental
   if {"setup" in $missed} {
-    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap {*}$repair_args
+    repair_timing -setup -setup_margin $REPAIR_SETUP_MARGIN -skip_pin_swap {*}$repair_args
   }
   if {"hold" in $missed} {
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$repair_args {*}$hold_args
+    repair_timing -hold -hold_margin $REPAIR_HOLD_MARGIN {*}$repair_args {*}$hold_args
   }
 
   # PLACEMENT
@@ -124,5 +124,5 @@ if {![llength $missed]} {
 # SAVE
 write_db $::env(RESULTS_DIR)/6_eco.odb
 write_def $::env(RESULTS_DIR)/6_eco.def
-puts [eco_report $REPORTS_DIR/eco.txt $DESIGN_NAME [list $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN] \
+puts [eco_report $REPORTS_DIR/eco.txt $DESIGN_NAME [list $REPAIR_SETUP_MARGIN $REPAIR_HOLD_MARGIN] \
   $before $after $changes $notes]

@@ -59,8 +59,8 @@ report_tns
 
 # REPAIR ON GLOBAL ROUTES
 # The margins are those of the clock tree stage.
-set SETUP_MARGIN 10
-set HOLD_MARGIN 10
+set SETUP_MARGIN $REPAIR_SETUP_MARGIN
+set HOLD_MARGIN $REPAIR_HOLD_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

@@ -76,11 +76,11 @@ set CLOCK_WIRE_LAYER M5
 set CAPTURE_INSERTION 210            ;# ps at SS, least planned for the ADC capture
 set PIX_ROOT_DELAY [lrepeat 5 BUFx2_ASAP7_75t_R]
 
-# ECO MARGINS
-# The ECO stage after routing repairs to these slacks, in ps on the router's
-# own extraction. A layout that meets them meets sign-off with at least
-# 20 ps of setup at SS (runs/correlation-1.rst).
+# REPAIR MARGINS
+# Repair after the tree, at global route and in the ECO stage aims at these
+# slacks, in ps on the router's own extraction. A layout that meets them
+# meets sign-off with at least 20 ps of setup at SS (runs/correlation-1.rst).
 # Hold keeps 10 ps, since flat timing reads hold inside the block some 5 ps
 # worse than the block alone.
-set ECO_SETUP_MARGIN 23
-set ECO_HOLD_MARGIN 10
+set REPAIR_SETUP_MARGIN 23
+set REPAIR_HOLD_MARGIN 10

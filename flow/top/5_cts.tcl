@@ -211,8 +211,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-set SETUP_MARGIN 10
-set HOLD_MARGIN 10
+set SETUP_MARGIN $REPAIR_SETUP_MARGIN
+set HOLD_MARGIN $REPAIR_HOLD_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 
 set before_hold {}

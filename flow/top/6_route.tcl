@@ -84,8 +84,8 @@ report_tns
 # The margins are those of the clock tree stage. Design repair is left out:
 # with a slew margin it buffered some 16,000 nets for wire length and
 # edges into the blocks, and global routing no longer fitted.
-set SETUP_MARGIN 10
-set HOLD_MARGIN 10
+set SETUP_MARGIN $REPAIR_SETUP_MARGIN
+set HOLD_MARGIN $REPAIR_HOLD_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

@@ -111,9 +111,9 @@ set REPORT_PATHS {
   {seq_in    {-from [get_ports seq_*]}}
 }
 
-# ECO MARGINS
-# The ECO stage after routing repairs to these slacks, in ps on the router's
-# own extraction. A layout that meets them meets sign-off with at least
-# 20 ps of setup at SS (runs/correlation-1.rst).
-set ECO_SETUP_MARGIN 28
-set ECO_HOLD_MARGIN 12
+# REPAIR MARGINS
+# Repair after the tree, at global route and in the ECO stage aims at these
+# slacks, in ps on the router's own extraction. A layout that meets them
+# meets sign-off with at least 20 ps of setup at SS (runs/correlation-1.rst).
+set REPAIR_SETUP_MARGIN 28
+set REPAIR_HOLD_MARGIN 12
