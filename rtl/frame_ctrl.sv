@@ -77,6 +77,8 @@ module frame_ctrl
   logic                    lost;
   logic                    frame_start_wanted;
   logic                    join_wait;
+  logic                    waiting_q;      // a waiting group had no frame-start head in the last cycle
+  logic                    join_late_q;    // an included frame-start head was 16 cycles old in the last cycle
 
   logic                    pass_on;
   logic [3:0]              pass_row;
@@ -118,7 +120,7 @@ module frame_ctrl
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_aged
     assign aged[group]      = held[group] && (age[group] >= AGE_W'(AGE_LIMIT));
-    assign join_aged[group] = held[group] && (age[group] >= AGE_W'(JOIN_WAIT));
+    assign join_aged[group] = held[group] && (age[group] >= AGE_W'(JOIN_WAIT - 1));
   end
 
   // PASS DECISION
@@ -137,8 +139,19 @@ module frame_ctrl
   assign frame_start_wanted = !restore && (member_start_ready || join_ready);
 
   // The pix clocks are mesochronous, so a rejoining group's frame start lags the others' by the
-  // same few cycles in every frame. Without this wait it would miss every frame start.
-  assign join_wait = member_start_ready && (|(candidate & ~candidate_sof)) && !(|(member & join_aged));
+  // same few cycles in every frame. Without this wait it would miss every frame start. Both terms
+  // are registered, to keep them off the pass decision's path, so a wait ends a cycle late.
+  assign join_wait = member_start_ready && waiting_q && !join_late_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_q   <= 1'b0;
+      join_late_q <= 1'b0;
+    end else begin
+      waiting_q   <= |(candidate & ~candidate_sof);
+      join_late_q <= |(member & join_aged);
+    end
+  end
   assign lost               = !restore && (disagree || stall);
 
   assign spacing_ok       = !pass_on || (pass_row == 4'd15);

@@ -100,6 +100,7 @@ module placitas_xtc
   logic [GROUPS-1:0]             pcfg_done;
   logic [GROUPS*SAMPLE_W-1:0]    pcfg_rdata;
   logic [GROUPS-1:0]             sts_pix_up;
+  logic [GROUPS-1:0]             pix_up;           // sts_pix_up, registered beside frame control
   logic [GROUPS-1:0]             sts_parity;
 
   // SEQUENCER
@@ -188,6 +189,16 @@ module placitas_xtc
 
   always_ff @(posedge core_clk) begin
     core_rst_tree_n <= core_rst_sync_n;
+  end
+
+  // The pix-up levels come from the far partitions late in the cycle, and frame control decides
+  // a pass on them, so they are registered once more here.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_tree_n) begin
+      pix_up <= '0;
+    end else begin
+      pix_up <= sts_pix_up;
+    end
   end
 
   reset_sync u_reg_rst_sync (
@@ -418,7 +429,7 @@ module placitas_xtc
     .flyback_q     (seq_flyback_q),
     .set_ready     (set_ready),
     .set_sof       (set_sof),
-    .pix_up        (sts_pix_up),
+    .pix_up        (pix_up),
     .set_pop       (set_pop),
     .set_start     (set_start),
     .set_learn     (set_learn),
@@ -499,7 +510,7 @@ module placitas_xtc
     .state         (bank_state),
     .active        (active),
     .included      (included),
-    .pix_up        (sts_pix_up),
+    .pix_up        (pix_up),
     .copy_row      (copy_row),
     .ev_frame_lost (ev_frame_lost),
     .ev_swap       (ev_swap),
