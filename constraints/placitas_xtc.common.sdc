@@ -13,13 +13,14 @@ if {![info exists ::timing_views] || !$::timing_views} {
 }
 
 # DUTY CYCLE
-# Each forwarded pix_clkG may run at 45% to 55% duty, so its falling edge is taken 5% of the period
-# early for setup and 5% late for hold. Left out of the timing views, as at the partition.
-if {![info exists ::timing_views] || !$::timing_views} {
-  foreach clock [get_clocks pix_clk*] {
-    set duty_shift [expr {0.05 * [get_property $clock period]}]
-    set_clock_latency -source -early -fall [expr {-$duty_shift}] $clock
-    set_clock_latency -source -late -fall $duty_shift $clock
+# Each forwarded pix_clkG may run at 45% to 55% duty, which moves its falling edge by 5% of the
+# period either way. A path between the two edges has that much less for setup and for hold, as at
+# the partition.
+foreach clock [get_clocks pix_clk*] {
+  set duty_shift [expr {0.05 * [get_property $clock period]}]
+  foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
+    set_clock_uncertainty -setup [expr {60 + $duty_shift}] $from $clock $to $clock
+    set_clock_uncertainty -hold [expr {8 + $duty_shift}] $from $clock $to $clock
   }
 }
 

@@ -12,13 +12,13 @@ if {![info exists ::timing_views] || !$::timing_views} {
 }
 
 # DUTY CYCLE
-# The forwarded pix_clk may run at 45% to 55% duty, so its falling edge is taken 5% of the period
-# early for setup and 5% late for hold. Left out of the timing views, since the top applies it at
-# its own pix_clk ports.
-if {![info exists ::timing_views] || !$::timing_views} {
-  set duty_shift [expr {0.05 * [get_property [get_clocks pix_clk] period]}]
-  set_clock_latency -source -early -fall [expr {-$duty_shift}] [get_clocks pix_clk]
-  set_clock_latency -source -late -fall $duty_shift [get_clocks pix_clk]
+# The forwarded pix_clk may run at 45% to 55% duty, which moves its falling edge by 5% of the period
+# either way. A path between the two edges has that much less for setup and for hold, and a path
+# on one edge is not affected.
+set duty_shift [expr {0.05 * [get_property [get_clocks pix_clk] period]}]
+foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
+  set_clock_uncertainty -setup [expr {60 + $duty_shift}] $from [get_clocks pix_clk] $to [get_clocks pix_clk]
+  set_clock_uncertainty -hold [expr {8 + $duty_shift}] $from [get_clocks pix_clk] $to [get_clocks pix_clk]
 }
 
 # DERATES

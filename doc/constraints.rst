@@ -107,20 +107,20 @@ ADC capture
 ~~~~~~~~~~~
 
 The forwarded pix_clk may have a duty cycle of 45% to 55% (interface
-document). Both levels give each pix_clk a source latency on its falling
-edge only: 5% of the period early (-100 ps in func) and 5% late (+100 ps).
-Setup of a falling-edge register is then checked against the edge at 0.90 ns
-and hold against the edge at 1.10 ns, in one analysis and in both modes. The
-rising edge, and with it every other budget, is unchanged. The timing views
-leave the latency out, because the top applies its own at its pix_clk ports.
+document), which moves its falling edge by 5% of the period either way
+(100 ps in func). Both levels add that to the uncertainty of every path
+between the two edges of a pix_clk, for setup and for hold, in both modes:
+60 + 100 ps for setup and 8 + 100 ps for hold in func. The capture's setup
+is then checked as against a falling edge at 0.90 ns, and its hold as
+against one at 1.10 ns. Paths launched and captured on one edge, such as the
+falling scan chains, keep the plain uncertainty, since both ends move with
+the edge.
 
 With the edge at 0.90 ns, the capture's setup slack is about 0.95 L - 152 ps
 for a capture insertion L at SS. The partition therefore delays its whole
 pix_clk tree at the root by a chain of five buffers (PIX_ROOT_DELAY in the
 partition settings), which puts L at 210 ps or more inside the partition and
 keeps the tree's spread as built. Hold keeps about 0.8 ns at the late edge.
-The insertion scripts measure from the edge at the clock's port, so the
-source latency does not count as insertion.
 
 Partition
 ~~~~~~~~~

@@ -89,7 +89,7 @@ proc register_insertions {clock edge} {
   dict for {group pins} $schedule_pins {
     foreach pin $pins { dict set aside [get_full_name $pin] $group }
   }
-  # From the edge at the clock's port, so that a source latency (the pix_clk duty cycle) is left out
+  # From the edge at the clock's port, so that a source latency is left out
   set edge_time [get_property [lindex [get_property $clock sources] 0] arrival_max_$edge]
   set found {}
   foreach pin [all_registers -${edge}_clock $clock -clock_pins] {

@@ -46,7 +46,7 @@ report_cts
 # balanced tree with the least room over their planned insertion. Their
 # pins on each leaf net get a buffer of their own, which clocks them later
 # than the rest of the tree.
-set CAPTURE_BUFFER BUFx4_ASAP7_75t_L
+set CAPTURE_BUFFER BUFx6f_ASAP7_75t_L
 set capture_pins {}
 foreach pin [all_registers -fall_clock pix_clk -clock_pins] {
   dict lappend capture_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]

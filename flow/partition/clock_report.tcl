@@ -1,6 +1,6 @@
 # Insertion at the register clock pins at one scene, by clock and active
 # edge: {{clock edge} {{early late} ...}}, taken from the edge at the clock's
-# port, so that a source latency (the pix_clk duty cycle) is left out.
+# port, so that a source latency is left out.
 proc clock_insertion {scene} {
   set found {}
   foreach clock [all_clocks] {
