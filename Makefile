@@ -56,11 +56,14 @@ gate-partition: build/xtc_partition/4_place.def
 # project's own checks. The sign-off command exits 0 on an open verdict, so
 # its report names what is still pending.
 .PHONY: signoff signoff-partition signoff-top own-checks
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-partition: gds-partition views-partition
-	signoff run signoff/xtc_partition.toml -j $(THREADS)
+	signoff run signoff/xtc_partition.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 
 signoff-top: signoff-partition gds-top
-	signoff run signoff/placitas_xtc.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/placitas_xtc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 own-checks: checks scan-sim sim-xcheck
 
