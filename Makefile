@@ -91,6 +91,71 @@ record-pictures: build/xtc_partition/final.def build/placitas_xtc/final.def
 bump-sources: build/placitas_xtc/final.def
 	$(PYTHON_EXE) flow/bump_sources.py $<
 
+# HAND-OFF
+# build/handoff holds the block as chip integration takes it. The router
+# writes its constraints and views (tools/handoff.mk). OpenROAD extracts the
+# parasitics from the DEF as sign-off does, because the router's own
+# extraction reads 6.5% more wire capacitance (runs/handoff-1.rst).
+HANDOFF_PARTITION := $(addprefix $(HANDOFF)/,xtc_partition.lef xtc_partition_ss.lib xtc_partition_tt.lib xtc_partition_ff.lib)
+HANDOFF_FILES := $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF)/placitas_xtc.lef \
+  $(HANDOFF)/placitas_xtc.gds $(HANDOFF)/placitas_xtc.v $(HANDOFF_PARTITION)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@for file in $(HANDOFF_SDC); do test -s $$file || { echo "FAIL: $$file is empty"; exit 1; }; done
+	@grep -nE '/opt/|-library |mean_arrival|clock_arrival|timing_views|clock_tree_built|^\s*(source|set|if|foreach|proc)\s' \
+	  $(HANDOFF_SDC); test $$? -eq 1 || { echo "FAIL: the lines above are no plain SDC"; exit 1; }
+	@sed -E 's/\{[^{}]*\}//g' $(HANDOFF_SDC) | grep -n '\$$'; \
+	  test $$? -eq 1 || { echo "FAIL: the hand-off constraints use a Tcl variable"; exit 1; }
+	@echo "PASS constraints: no path, helper or variable in $(notdir $(HANDOFF_SDC))"
+	$(PYTHON_EXE) flow/check_abstract.py $(HANDOFF)/placitas_xtc.lef --closed M1 M2 M3 M4 M5 M6 M7
+	@ls -l $(HANDOFF)
+
+$(HANDOFF_SPEF) &: $(TOP)/final.def $(PARTITION_LEF) flow/top/handoff_spef.tcl flow/top/settings.tcl
+	@mkdir -p $(HANDOFF) $(TOP)/logs
+	$(HANDOFF_ENV) openroad -exit -no_init -no_splash flow/top/handoff_spef.tcl > $(TOP)/logs/handoff_spef.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/handoff_spef.log; exit 1; }
+
+$(HANDOFF)/placitas_xtc.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/placitas_xtc.v: $(TOP)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/xtc_partition%: $(PART)/views/xtc_partition%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# HAND-OFF CHECK
+# The views read back in a plain timing session at SS and FF in both modes,
+# against sign-off's figures for the same layout. Another folder may be named
+# to see the check fail.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_TOLERANCE ?= 2.0
+
+.PHONY: handoff-check
+handoff-check:
+	@rm -rf $(CHECK_OUT)/handoff
+	@mkdir -p $(CHECK_OUT)/handoff
+	@status=0; \
+	for run in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${run%%:*}; corner=$${run##*:}; log=$(CHECK_OUT)/handoff/$${mode}_$$corner.log; \
+	  HANDOFF_DIR=$(HANDOFF_CHECK_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(TIMING_TOOL) flow/checks/handoff.tcl > $$log 2>&1 || { grep -E "^Error|missing" $$log; status=1; }; \
+	done; \
+	$(PYTHON_EXE) flow/checks/handoff_compare.py --signoff $(CHECK_TOP_RUN)/report.json \
+	  --tolerance $(HANDOFF_TOLERANCE) $(CHECK_OUT)/handoff/*.log || status=1; \
+	exit $$status
+
+# PIN ORDER
+# The table of the integration notes, from the routed DEF
+.PHONY: pin-order
+pin-order: $(TOP)/final.def
+	$(PYTHON_EXE) flow/pin_order.py $< --output doc/generated/pin_order.rst
+	@cat doc/generated/pin_order.rst
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

@@ -2,82 +2,245 @@ Integration notes
 =================
 
 Placitas-XTC is delivered as one hardened block, ``placitas_xtc``, which the
-chip places four times for its 256 beams. These notes give what chip
-integration needs beyond the interface document (doc/interface.rst).
+chip places four times for its 256 beams. The block holds four instances of
+the partition ``xtc_partition`` and eight fakeram_256x128 banks. These notes
+give what chip integration needs beyond the interface document
+(doc/interface.rst). The figures below come from top-route-5 with
+partition-route-3, the layouts signed off in runs/signoff-placitas_xtc-2.txt.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into build/handoff/:
+``make handoff`` writes every view of the block from its final layout into
+build/handoff/:
 
-============================ =====================================================
-View                         Content
-============================ =====================================================
-placitas_xtc.gds             the block with its four partitions; the banks are
-                             fakeram_256x128 abstracts with no layout of their own
-placitas_xtc.lef             abstract for the chip's floorplan, pins on M4 to M7
-placitas_xtc_{ss,tt,ff}.lib  timing views, one session a corner
-placitas_xtc.v               the final netlist
-placitas_xtc.spef            parasitics of the final layout (ASAP7 has one set
-                             of extraction rules)
-placitas_xtc.*.sdc           the constraints by mode, with the scan ports; they
-                             read the sign-off command's helper for the mean
-                             clock arrival
-============================ =====================================================
+========================================= ==============================================
+View                                      Content
+========================================= ==============================================
+placitas_xtc.gds                          the block with the layout of its four
+                                          partitions, and the banks as empty
+                                          fakeram_256x128 cells
+placitas_xtc.lef                          abstract, with the signal pins on M5, VDD and
+                                          VSS on M7 and M1 to M7 closed over the block
+placitas_xtc_{func,shift}_{ss,tt,ff}.lib  timing models, one for each mode and corner
+placitas_xtc.v                            the final netlist
+placitas_xtc_{ss,tt,ff}.spef              parasitics of the final layout
+placitas_xtc.{func,shift}.sdc             the constraints of each mode
+xtc_partition.lef,                        the partition's abstract and timing views,
+xtc_partition_{ss,tt,ff}.lib              which the netlist needs
+========================================= ==============================================
 
-The timing views are written from the constraints without their driving
-cells, so the chip's own drivers are counted once. Figures from views of a
-layout that has not signed off are estimates.
+Each timing model is written in a session of its own with one corner loaded,
+because with several corners loaded a model takes the slow clock-to-output
+into the fast one. The models leave out the driving cells of the
+constraints, so the chip's own drivers are counted once. The func and shift
+models differ only in rounding. The ASAP7 scan flops keep a setup and hold
+arc on D that has no condition on SE, so holding scan_en at 0 or 1 removes
+no arc, and the mode's periods do not enter a model.
 
-Clocks and resets
------------------
+The constraints are written from the final layout with its parasitics, so
+every clock, port budget and exception stands as a plain SDC command with
+its number. The committed constraints take their mode from Tcl variables
+and their port budgets from a helper of the sign-off installation, and chip
+integration has neither. A budget that counts from the mean clock arrival
+names a register clock pin near that mean with ``-reference_pin``. That pin
+is chosen at SS, where sign-off chooses one at each corner, so a port path
+at FF can read a few tenths of a ps apart from sign-off. The files also keep
+the driving cell and the load of every port, and they name no library, so
+one file serves every corner.
+
+The parasitics are extracted as sign-off extracts them. ASAP7 has one set of
+extraction rules, so the three corners' files are the same extraction.
+
+``make handoff-check`` reads the views back in a plain timing session, with
+the netlist, the Liberty of the cells, banks and partitions, the parasitics
+and the constraints alone. At SS and FF in both modes the worst setup and
+hold slacks agree with sign-off within 0.2 ps (runs/handoff-1.rst). Figures
+from views of a layout that has not been signed off are estimates.
+
+Clocks
+------
 
 core_clk and reg_clk enter from the north edge, each pix_clkG from the south
-edge over its partition. They are asynchronous to each other. The four
-pix_clk sources must run at the same average frequency, because the set
-FIFOs absorb phase but not a lasting frequency offset.
+edge under its partition. They are asynchronous to each other. The four
+pix_clk sources must run at the same mean frequency, because the set FIFOs
+absorb phase but not a lasting frequency offset.
 
-Each reset is active low and asynchronous at its pin. It must stay low for at
-least 40 ns with every clock of its domain running, because every register
-is reset synchronously behind a two-stage synchronizer.
+The table gives the insertion of each clock port, made by
+``make clock-insertion`` from the final layout. A time is the rising edge's
+arrival at a sink, midway between early and late, counted from the port and
+driven by the BUFx4_ASAP7_75t_R of the constraints. The partitions'
+registers count from the partition pin with the insertion that the
+partition's view gives at that pin's slew. The mean over the top's
+registers is the mean arrival that the port budgets count from, and it
+agrees with sign-off's (runs/handoff-1.rst).
 
-The block's own core_clk insertion counts into the chip's clock budget: at
-most 595 ps at SS from the pin to any register of either level, with the
-bank clock pins scheduled early as doc/skew_schedule.rst gives.
+.. include:: generated/clock_insertion.rst
 
-Pins
-----
+The block's core_clk insertion counts into the chip's clock budget: at most
+595 ps at SS from the pin to any register of either level. The bank clock
+pins are clocked about 100 ps early on purpose (doc/skew_schedule.rst). The
+chip's tree should balance the core_clk pin against the mean of the
+registers, not against the banks. pix_clkG has no tree in the top, since
+its pin stands under the partition's own pin. The timing models also give
+each clock pin's insertion against its input slew, as min and max clock
+tree paths.
 
-The south edge holds, west to east, ADC group 0, group 1, the four pixel
-streams, group 2, the sequencer inputs and group 3, in the order that the
-detector receiver and the image assembler use. Each group's pins stand
-directly over its partition's capture registers. The north edge holds the
-clocks, resets, register port and scan. The exact coordinates are in the LEF.
+Resets
+------
 
-Power
------
+Each reset is active low and asynchronous at its pin. It must stay low for
+at least 40 ns with every clock of its domain running, because every
+register is reset synchronously behind a two-stage synchronizer. The pin is
+timed only to the first stage of each synchronizer, within the bound below,
+and has no hold check.
 
-The block's grid runs to M7 and takes supply from the chip's M8 and M9 over
-M7 straps at a 5.4 um pitch. The static drop budget is 1.5% at the top and
-1.0% inside each partition, within the 2.5% per rail of the specification,
-with 4 mW for each bank. The drop is judged with an assumed bump map: one
-bump for each rail every 50 um in both directions, in rows at y = 25 + 50k,
-with VDD columns at x = 25 + 50k and VSS columns at x = 50k, each bump a
-16 um pad that feeds every M7 strap of its net under it (signoff/placitas_xtc.toml,
-written by ``make bump-sources``). On that map the top's drop is 1.40% on VDD,
-at the east edge, the farthest point from a VDD column, and 0.89% on VSS (runs/signoff-placitas_xtc-2.txt).
-The map is an assumption of this block. With one feed point at each bump,
-or with the VSS columns shifted so that none lies on the west edge, the same
-layout reads 1.9% to 3.7%, so chip integration must confirm the map or give
-the real one.
+============= ========== ===================================================== =========
+Pin           Domain     First stage                                           Bound
+============= ========== ===================================================== =========
+core_rst_n    core_clk   ``u_core_rst_sync.u_sync.meta``                       888.9 ps
+core_rst_n    reg_clk    ``u_reg_port.u_core_rst_reg.u_sync.meta``             10000 ps
+reg_rst_n     reg_clk    ``u_reg_rst_sync.u_sync.meta``                        10000 ps
+reg_rst_n     core_clk   ``u_reg_port.u_reg_rst_core.u_sync.meta``             888.9 ps
+pix_rstG_n    pix_clkG   ``u_pix_reset.u_sync.meta`` of partition G            1000 ps
+============= ========== ===================================================== =========
+
+The resets need no order. Each clears its own domain, and the crossings hold
+what depends on another domain until that domain is out of reset:
+
+- While core_rst_n is low the register port gives no acknowledge. After it
+  the state is RESTORE, and coefficient accesses wait until the copy ends.
+- A reg_rst_n during an access lets the access in core_clk finish without
+  an acknowledge.
+- After pix_rstG_n, group G rejoins at its next frame start, and a
+  dark-offset access of that group waits while its reset is low.
+
+Port budgets
+------------
+
+Budgets in core_clk and reg_clk count from the mean clock arrival at the
+port's registers, so the chip's tree insertion cancels out of them. The ADC
+budgets count from pix_clkG at the pin. Every input is taken as driven by a
+BUFx4_ASAP7_75t_R, and every output carries 5 fF.
+
+============================= ========= ============ =============== ================
+Ports                         Clock     Counted from Input min / max Output min / max
+============================= ========= ============ =============== ================
+adcG_data, adcG_valid,        pix_clkG  pin          100 / 900 ps
+adcG_sof
+seq_*                         core_clk  mean arrival 0 / 445 ps
+pixelG_data, pixelG_valid     core_clk  mean arrival                 0 / 360 ps
+cfg_req, cfg_we, cfg_addr,    reg_clk   mean arrival 0 / 4000 ps
+cfg_wdata
+cfg_ack, cfg_rdata            reg_clk   mean arrival                 0 / 4000 ps
+scan_in, scan_out, func       of chain  mean arrival 0 / 300 ps      0 / 300 ps
+scan_in, scan_out, shift      of chain  mean arrival 0 / 4000 ps     0 / 4000 ps
+============================= ========= ============ =============== ================
+
+The functional budgets stay in force in shift mode. The top has no register
+on pix_clkG, so the ADC ports and the scan ports of the pix_clk chains count
+from pix_clkG at the pin in both modes. The ADC window behind the budgets is
+in doc/interface.rst (Top ports).
 
 Scan
 ----
 
-The block has 19 chains: four through each partition (pix_clk rising edge,
-pix_clk falling edge, two of core_clk) and three in the top (two of core_clk,
-one of reg_clk). Shift runs at 100 MHz on every clock pin with scan_en high.
-The chains use scan flops with an inverting scan output, so a pattern comes
-out inverted after an odd number of inversions along a chain. The scan
-shift simulation (``make scan-sim``) gives each chain's length and inversion
-count.
+The block has 19 chains. Shift runs at 100 MHz on every clock pin with
+scan_en high, and the functional mode holds scan_en low. scan_en is static
+and is not timed. Each flop's scan input takes the QN of the flop before it,
+so a chain with an odd number of inversions gives its pattern back inverted.
+Lengths and inversions come from the scan shift simulation of the final
+netlists (runs/checks-placitas_xtc-1.txt).
+
+========= ======================== ============ ==================
+Chain     Flops                    Length       Output inverted
+========= ======================== ============ ==================
+4G        pix_clkG, rising edge    1,728        no
+4G+1      pix_clkG, falling edge   194          no
+4G+2      core_clk, partition G    865          yes
+4G+3      core_clk, partition G    865          yes
+16        core_clk, top            2,272        no
+17        core_clk, top            2,271        yes
+18        reg_clk, top             141          yes
+========= ======================== ============ ==================
+
+Chain n runs from scan_in[n] to scan_out[n], with G from 0 to 3. The ports
+of chains 0 to 15 stand over the scan pins of their partition, and those of
+chains 16 to 18 among the north pins.
+
+Pins
+----
+
+All signal pins are on M5, 0.024 by 0.096 um, on the south and north edges.
+The tables below are generated by ``make pin-order`` (flow/pin_order.py)
+from the final DEF. Each row is a run of neighboring pins of one port.
+Within a run of an ADC bus the bits follow the partition's capture
+registers, not their index order, and the LEF gives each pin. The south
+edge holds the order that the detector receiver and the image assembler
+use. Each group's pins stand directly over its partition's capture
+registers.
+
+.. include:: generated/pin_order.rst
+
+Power
+-----
+
+VDD and VSS are the block's M7 straps, 0.544 um wide and 5.4 um apart for
+each net, running over the whole height (y = 1.071 to 197.649 um). There are
+59 of each, VSS from x = 2.08 um and VDD from x = 2.752 um, so every pair
+stands 0.672 um apart. The chip connects its M8 to them. ``make handoff``
+checks that both pins are in the abstract and prints these figures from it.
+
+The static drop budget is 1.5% at the top and 1.0% inside each partition,
+within the 2.5% per rail of the specification, with 4 mW for each bank. The
+drop is judged with an assumed bump map: one bump for each rail every 50 um
+in both directions, in rows at y = 25 + 50k, with VDD columns at x = 25 + 50k
+and VSS columns at x = 50k. Each bump is a 16 um pad that feeds every M7
+strap of its net under it, at points 2 um apart (signoff/placitas_xtc.toml,
+written by ``make bump-sources`` from flow/bump_sources.py). The map is an
+assumption of this block, and the drop depends on it:
+
+======================================== ============ ========== ========== ======================
+Feed                                     Points       VDD drop   VSS drop   Run
+======================================== ============ ========== ========== ======================
+assumed map, 16 um pads                  648 / 720    1.40%      0.89%      sign-off of
+                                                                            top-route-5
+one point per bump, on the nearest strap 24 / 24      2.89%      3.30%      runs/handoff-1.rst
+VSS columns moved off the west edge      648 / 648    1.40%      1.91%      runs/handoff-1.rst
+======================================== ============ ========== ========== ======================
+
+The VDD drop peaks at the east edge, the farthest point from a VDD column.
+Chip integration must confirm the map or give the real one.
+
+Bank model
+----------
+
+The fakeram_256x128 banks have a typical view only. Sign-off times them at
+every corner with that view and 10% derates on their cells. Every figure
+that rests on the banks' timing is therefore an estimate:
+
+- setup of the bank reads into the slices and of the row read into the
+  partitions,
+- hold at the bank inputs, which need 50 ps, and the bank clock group's
+  offset that provides it,
+- the 4 mW of each bank in the power and drop figures.
+
+The GDS carries no layout for the banks, so the chip must place the real
+memories' layout in the eight empty cells.
+
+What the chip must check
+------------------------
+
+The block's sign-off does not cover the following, and chip integration
+must:
+
+- the supply feed and the drop on the real bump map,
+- the banks' real layout, timing and power,
+- the clock and ADC timing at the pins: one mean frequency for the four
+  pix_clk sources (Clocks above), and the pix_clk duty cycle, the ADC data
+  window and the frame-start window of doc/interface.rst (Top ports),
+- reset pulses as long as the Resets section asks, with the clocks running,
+- the chip's drivers and loads against the BUFx4_ASAP7_75t_R and 5 fF of the
+  constraints,
+- antenna rules, which the ASAP7 kit does not give, and crosstalk, since the
+  timing counts every coupling capacitance as grounded.

@@ -1,0 +1,66 @@
+set folder $::env(HANDOFF_DIR)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set platform $::env(PLATFORM_DIR)
+set design placitas_xtc
+
+# VIEWS
+# Every view of the hand-off must be there, and this session reads only
+# those that time the block at one corner
+set lower [string tolower $corner]
+set views [list $design.gds $design.lef $design.v xtc_partition.lef]
+foreach view_corner {ss tt ff} {
+  lappend views ${design}_$view_corner.spef xtc_partition_$view_corner.lib
+  foreach view_mode {func shift} { lappend views ${design}_${view_mode}_$view_corner.lib }
+}
+foreach view_mode {func shift} { lappend views $design.$view_mode.sdc }
+foreach view $views {
+  if {![file readable $folder/$view] || [file size $folder/$view] == 0} { error "missing view $folder/$view" }
+}
+
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $folder/xtc_partition_$lower.lib
+foreach library $libraries { read_liberty $library }
+read_verilog $folder/$design.v
+link_design $design
+read_spef $folder/${design}_$lower.spef
+read_sdc $folder/$design.$mode.sdc
+
+# PARASITICS
+# Nets without a load (unused adder carries and macro outputs) have no
+# wires. A driver with a load and no parasitics means the SPEF does not fit.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[string match Found* $name]} { puts $name }
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr bare }
+}
+if {$bare} { error "$bare loaded drivers have no parasitics in ${design}_$lower.spef" }
+
+# PATHS
+foreach {check delay} {setup max hold min} {
+  puts "\nWorst path, $check, mode $mode, $corner"
+  report_checks -path_delay $delay -fields {slew cap fanout} -digits 1
+  puts "\nWorst endpoints, $check"
+  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+}
+
+# FIGURES
+set figures {}
+foreach {check delay} {setup max hold min} {
+  set worst [expr {[sta::worst_slack_cmd $delay] * 1e12}]
+  if {![llength [find_timing_paths -path_delay $delay]] || abs($worst) > 1e6} {
+    error "the worst $check slack can't be read"
+  }
+  lappend figures $check [format %.2f $worst]
+}
+puts "\nread-back $mode $corner [join $figures { }]"
