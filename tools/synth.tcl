@@ -64,6 +64,12 @@ if {$level eq "top"} {
   set_false_path -from [get_clocks core_clk] -to [get_clocks reg_clk]
 }
 
+# At the top, the layout read core_clk paths about 20 ps under the estimate after the tree, and the
+# layout's repair aims at 28 ps. Synthesis therefore aims 70 ps inside the period there.
+if {$level eq "top"} {
+  set_clock_uncertainty -setup 97 [get_clocks core_clk]
+}
+
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -stages $out/stages
