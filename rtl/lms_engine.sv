@@ -57,39 +57,6 @@ module lms_engine
 
   typedef logic [PROD_W-1:0] word_t;
 
-  // PREFIX ADDERS
-  // The product's final add and the dither's carry are each on a one-cycle path of 38 or 40 bits,
-  // which a ripple carry does not fit at the slow corner. Both are written as Kogge-Stone trees.
-  function automatic logic [PROD_W-1:0] prefix_sum(input logic [PROD_W-1:0] left, input logic [PROD_W-1:0] right);
-    logic [PROD_W-1:0] generate_bits;
-    logic [PROD_W-1:0] propagate_bits;
-    generate_bits  = left & right;
-    propagate_bits = left ^ right;
-    for (int span = 1; span < PROD_W; span = 2 * span) begin
-      for (int bit_index = PROD_W - 1; bit_index >= span; bit_index--) begin
-        generate_bits[bit_index]  = generate_bits[bit_index]
-                                    | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
-        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
-      end
-    end
-    return left ^ right ^ {generate_bits[PROD_W-2:0], 1'b0};
-  endfunction
-
-  function automatic logic prefix_carry(input logic [ROUND_W-1:0] left, input logic [ROUND_W-1:0] right);
-    logic [ROUND_W-1:0] generate_bits;
-    logic [ROUND_W-1:0] propagate_bits;
-    generate_bits  = left & right;
-    propagate_bits = left ^ right;
-    for (int span = 1; span < ROUND_W; span = 2 * span) begin
-      for (int bit_index = ROUND_W - 1; bit_index >= span; bit_index--) begin
-        generate_bits[bit_index]  = generate_bits[bit_index]
-                                    | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
-        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
-      end
-    end
-    return generate_bits[ROUND_W-1];
-  endfunction
-
   // QUEUES
   logic [1:0]             count   [GROUPS];
   logic [GROUPS-1:0]      q_write;          // slot of the next offer
@@ -392,7 +359,7 @@ module lms_engine
       b_tag       <= a_tag;
       b_high_mask <= a_high_mask;
       for (int lane = 0; lane < LANES; lane++) begin
-        b_product[lane] <= prefix_sum(a_sum[lane], a_carry[lane]);
+        b_product[lane] <= a_sum[lane] + a_carry[lane];
       end
     end
   end
@@ -459,14 +426,11 @@ module lms_engine
   // The bits of L from s up are set, so that the carry of L + r leaves the top of the sum.
   assign d_round = dither[d_pair][ROUND_W-1:0] & d_mask;
 
-  // The quotient's increment is formed beside the carry and selected by it.
   for (genvar neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin : g_step
-    logic                carry;
-    logic [STEP_Q_W-1:0] quotient_up;
+    logic [ROUND_W:0] sum;
 
     assign d_rest_set[neighbor] = d_rest[neighbor] | ~d_mask;
-    assign carry                = prefix_carry(d_rest_set[neighbor], d_round);
-    assign quotient_up          = d_quotient[neighbor] + STEP_Q_W'(1);
+    assign sum                  = {1'b0, d_rest_set[neighbor]} + {1'b0, d_round};
 
     always_comb begin
       if (!d_fits[neighbor]) begin
@@ -474,7 +438,7 @@ module lms_engine
       end else if (d_quotient[neighbor] == {1'b0, {(STEP_Q_W-1){1'b1}}}) begin
         d_step[neighbor] = d_quotient[neighbor];
       end else begin
-        d_step[neighbor] = carry ? quotient_up : d_quotient[neighbor];
+        d_step[neighbor] = d_quotient[neighbor] + STEP_Q_W'(sum[ROUND_W]);
       end
     end
   end

@@ -81,10 +81,13 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-# The margins are those of the clock tree stage. Design repair is left out:
-# with a slew margin it buffered some 16,000 nets for wire length and
-# edges into the blocks, and global routing no longer fitted.
-set SETUP_MARGIN $REPAIR_SETUP_MARGIN
+# Global routes read setup some 25 ps worse than the routed, extracted layout
+# (top-route-5: -29.6 against -5.4 ps), so setup is repaired here to a plain
+# 10 ps and the rest is left to the ECO stage. At the full margin this repair
+# crowded the north band until detailed routing left 733 markers. Design
+# repair is left out: with a slew margin it buffered some 16,000 nets for
+# wire length and edges into the blocks, and global routing no longer fitted.
+set SETUP_MARGIN 10
 set HOLD_MARGIN $REPAIR_HOLD_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_MARGIN
