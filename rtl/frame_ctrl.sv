@@ -360,4 +360,11 @@ module frame_ctrl
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) restore |-> !start);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|flush) |-> !start);
 
+  // A pix reset empties both sides of the group's FIFO, so no head from before it reaches frame
+  // control. A new set takes far longer than eight cycles after pix_up rises.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_reset_checks
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     !($past(pix_up[group], 2) && $past(pix_up[group], 8)) |-> !set_ready[group]);
+  end
+
 endmodule

@@ -290,5 +290,8 @@ module reg_file
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) acc_start |-> (access == ST_IDLE));
+  // One pcfg_done for each pcfg_start, for the group that was asked
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (|pcfg_done) |-> ((access == ST_DARK_BUSY) && (pcfg_done == (GROUPS'(1) << group))));
 
 endmodule

@@ -235,6 +235,8 @@ module placitas_xtc_tb;
   int        impulse_beam[GROUPS];
   int        const_level[GROUPS][BEAMS];
   int        release_group = -1;        // pix reset released just before its frame
+  int        frame_shift[GROUPS];       // pix_clk cycles added to a group's frame start
+  bit        waiting_lead = 1;          // groups outside the passes start early
   real       delivered_ns = 0.0;
 
   function automatic int sample_value(int mode, int g, int b, int k);
@@ -319,8 +321,8 @@ module placitas_xtc_tb;
       for (int g = 0; g < GROUPS; g++) begin
         // Groups outside the passes start three cycles early, so that their
         // frame start is held when the others arrive.
-        automatic int cycle = start + ((model.member[g] == MEMBER_IN) ? 3 : 0) +
-                              ((g == late_group) ? late_cycles : 0);
+        automatic int cycle = start + ((model.member[g] == MEMBER_IN || !waiting_lead) ? 3 : 0) +
+                              ((g == late_group) ? late_cycles : 0) + frame_shift[g];
         for (int s = 0; s < request.sets; s++) begin
           if (g == stall_group && s >= stall_set && s < stall_set + stall_sets) begin
             cycle += SET_SAMPLES;
@@ -447,7 +449,10 @@ module placitas_xtc_tb;
     end
   endfunction
 
-  logic ack_sampled = 1'b0;
+  logic    ack_sampled = 1'b0;
+  realtime ack_rise = 0;
+
+  always @(posedge cfg_ack) ack_rise = $realtime;
 
   always @(negedge reg_clk) begin
     ack_sampled <= cfg_ack;
@@ -916,6 +921,7 @@ module placitas_xtc_tb;
     reg_rst_n = 1;
     release_core_reset();
     reg_check(ADDR_ID);
+    $asserton;                          // every reset has acted
     reg_check(ADDR_CTRL);
     reg_check(ADDR_STEP);
     core_cycles(300);
@@ -948,11 +954,16 @@ module placitas_xtc_tb;
     end
 
     // A register port reset while an offset write waits for its group's pix reset
-    // The write lands once the group is up, and its acknowledge must not answer the read that
-    // the host starts after the reset.
-    begin
+    // The write lands once the group is up, and its acknowledge must not answer the access that
+    // the host starts after the reset. In the second round that access reads another offset of the
+    // same group, so the partition is asked for it while its handshake is still returning, and must
+    // answer with that offset, not the written one.
+    for (int round = 0; round < 2; round++) begin
       int        g = rnd_range(0, GROUPS - 1);
-      bit [15:0] addr = ADDR_DARK + g * BEAMS + rnd_range(0, BEAMS - 1);
+      int        b = rnd_range(0, BEAMS - 1);
+      bit [15:0] addr = ADDR_DARK + g * BEAMS + b;
+      bit [15:0] next_addr = (round == 0) ? ADDR_ID
+                                          : ADDR_DARK + g * BEAMS + (b + rnd_range(1, BEAMS - 1)) % BEAMS;
       bit [31:0] data = rnd_range(1, 4095);
       assert_pix_reset(g);
       @(posedge reg_clk);
@@ -968,7 +979,7 @@ module placitas_xtc_tb;
       reg_cycles(4);
       reg_rst_n = 1;
       fork
-        reg_check(ADDR_ID);
+        reg_check(next_addr);
         begin
           reg_cycles(12);
           release_pix_reset(g);
@@ -1092,8 +1103,7 @@ module placitas_xtc_tb;
     bit [63:0] blank = 0;
     bit [31:0] data;
     bit [15:0] unlisted[6] = '{16'h0004, 16'h000F, 16'h0015, 16'h00FF, 16'h0140, 16'h7FFF};
-    realtime fly_start = 0;
-    realtime held_ack = 0;
+    int copied;
     warm_up(zone, 31, 0);
 
     // Coefficients written in mid-frame are used from the next frame start
@@ -1119,20 +1129,22 @@ module placitas_xtc_tb;
     end
     reg_check(coef_addr(1, g, zone, b, HALF));
 
-    // A write in OLDER waits for the copy
+    // A write in OLDER waits until the copy has ended, in the flyback or outside it
+    // The rows that the copy still owes bound the acknowledge from below, with a few cycles for the
+    // registered flyback input.
+    copied = model.cand[0].copy_row;
     fork
       begin
         reg_write(coef_addr(0, g, zone, b, HALF), 1900, 3000);
-        held_ack = host_ack;
+        if (host_ack < host_issue + (COPY_CYCLES - copied - 8) * core_period)
+          fail($sformatf("a write in OLDER was acknowledged %0.1f ns after its request, %0d rows short of the copy",
+                         host_ack - host_issue, COPY_CYCLES - copied));
       end
       begin
         run_frame(0, zone, 0, 6, MODE_RANDOM, 0);
-        fly_start = $realtime;
         flyback(360);
       end
     join
-    if (held_ack < fly_start + (COPY_CYCLES - 30) * core_period)
-      fail($sformatf("a write in OLDER was acknowledged at %0.3f ns, before the copy could end", held_ack));
     reg_check(ADDR_STATUS);
     check_row(0, g, zone, b);
     check_row(1, g, zone, b);
@@ -1229,6 +1241,65 @@ module placitas_xtc_tb;
       reg_write(coef_addr(0, g, zone, (b + 1) % BEAMS, rnd_range(0, TAPS - 1)), rnd() & 32'hFFF);
       check_row(0, g, zone, b);
     end
+  endtask
+
+  // A coefficient write in OLDER with seq_flyback low
+  // The copy must run outside the flyback for it, so it is acknowledged within the bound of the
+  // interface document, counted from cfg_req to cfg_ack.
+  task automatic older_write(int g, int zone, int b, ref realtime longest);
+    realtime   bound = 10.0 * REG_PERIOD + 3000.0 * core_period;
+    realtime   took;
+    int        tap = rnd_range(0, TAPS - 1);
+    bit [31:0] value = rnd() & 32'hFFF;
+    if (model.cand[0].state != BANK_OLDER) fail("the write meant for OLDER finds another state");
+    reg_write(coef_addr(0, g, zone, b, tap), value, 400);
+    took = (ack_rise > host_issue) ? ack_rise - host_issue : 400.0 * REG_PERIOD;
+    $display("write in OLDER with seq_flyback low acknowledged after %0.1f ns", took);
+    if (took > bound)
+      fail($sformatf("a write in OLDER took %0.1f ns, over the %0.1f ns bound", took, bound));
+    if (took > longest) longest = took;
+  endtask
+
+  task automatic test_regstall();
+    int      zone = rnd_range(0, 15);
+    int      g = rnd_range(0, GROUPS - 1);
+    int      next;
+    realtime longest = 0;
+    warm_up(zone, 31, 0);
+
+    for (int part = 0; part < 4; part++) begin
+      int b = rnd_range(0, BEAMS - 1);
+      int other = rnd_range(0, BEAMS - 1);
+      reg_write(coef_addr(0, (g + part) % GROUPS, zone, other, HALF), rnd_range(700, 1300));
+
+      if (part % 2 == 0) begin
+        // Swap at the frame start, then the scan stops
+        run_frame(0, zone, 0, 6, MODE_RANDOM, 0);
+        reg_check(ADDR_STATUS);
+        core_cycles(rnd_range(0, 300));
+        older_write(g, zone, b, longest);
+      end else begin
+        // Swap at the frame start, and sets go on arriving at the full rate
+        next = frame_count;
+        fork
+          run_frame(0, zone, 0, 200, MODE_RANDOM, 0);
+          begin
+            wait_scheduled(next);
+            wait_pix(g, frame_start_cycle + 3 + 4 * SET_SAMPLES + rnd_range(0, 20));
+            older_write(g, zone, b, longest);
+          end
+        join
+      end
+
+      reg_check(ADDR_STATUS);
+      check_row(0, g, zone, b);
+      check_row(1, g, zone, b);
+      g = (g + 1) % GROUPS;
+    end
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 340);
+    reg_check(ADDR_STATUS);
+    check_counters();
+    $display("FIGURE older_write_ns %0.1f", longest);
   endtask
 
   task automatic test_swap();
@@ -1449,6 +1520,100 @@ module placitas_xtc_tb;
     if (model.member[late] != MEMBER_IN)
       fail($sformatf("group %0d did not join with a frame start held for 20 cycles", late));
     late_group = -1;
+    reg_check(ADDR_STATUS);
+    check_counters();
+  endtask
+
+  // Frame start of group g against the earliest of the others' at the pins, in ns
+  function automatic real pin_lag(int g);
+    real first = 1.0e9;
+    for (int h = 0; h < GROUPS; h++)
+      if (h != g && PIX_PERIOD * frame_shift[h] + pix_phase[h] < first)
+        first = PIX_PERIOD * frame_shift[h] + pix_phase[h];
+    return PIX_PERIOD * frame_shift[g] + pix_phase[g] - first;
+  endfunction
+
+  // The shift nearest a lag of target ns that stays at or below most ns
+  function automatic void set_lag(int g, real target, real most);
+    frame_shift[g] = 0;
+    frame_shift[g] = int'((target - pin_lag(g)) / PIX_PERIOD);
+    while (pin_lag(g) > most) frame_shift[g]--;
+  endfunction
+
+  // One group rejoins while its frame starts keep a constant offset from the others'
+  // The group runs a frame in step, is reset or disabled in the next, and must join at the first
+  // or second frame start after that.
+  task automatic rejoin_with_lag(int zone, int g, real target, bit by_reset);
+    int    next;
+    int    joined = 0;
+    real   lag;
+    string how = "disabled";
+    if (by_reset) how = "reset";
+    set_lag(g, target, (target > 0.0) ? 12.0 : 0.0);
+    lag = pin_lag(g);
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 40);
+    next = frame_count;
+    fork
+      run_frame(0, zone, 0, 10, MODE_RANDOM, 40);
+      begin
+        wait_scheduled(next);
+        wait_pix(g, frame_start_cycle + 3 + frame_shift[g] + 2 * SET_SAMPLES + 3);
+        if (by_reset) begin
+          assert_pix_reset(g);
+          #(50.0);
+          release_pix_reset(g);
+        end else begin
+          loose_until[g] = $realtime + 200.0;
+          reg_write(ADDR_CTRL, 32'hF & ~(32'd1 << g));
+          reg_write(ADDR_CTRL, 32'hF);
+        end
+      end
+    join
+    reg_check(ADDR_STATUS);
+    for (int f = 1; f <= 3; f++) begin
+      run_frame(0, zone, 0, 6, MODE_RANDOM, 40);
+      reg_check(ADDR_STATUS);
+      if (joined == 0 && model.member[g] == MEMBER_IN) joined = f;
+    end
+    $display("group %0d %s, frame start %0.2f ns after the others': joined at frame start %0d", g, how,
+             lag, joined);
+    if (joined == 0 || joined > 2)
+      fail($sformatf("group %0d, %0.2f ns after the others, did not join at the first or second frame start",
+                     g, lag));
+  endtask
+
+  task automatic test_lag();
+    int  zone = rnd_range(0, 15);
+    int  first = rnd_range(0, GROUPS - 1);
+    real targets[5] = '{2.0, 6.0, 12.0, 12.0, -4.0};
+    int  g;
+    real lag;
+    warm_up(zone, 30, 0);
+    waiting_lead = 0;
+
+    // Lags and a lead inside the window
+    foreach (targets[i]) begin
+      rejoin_with_lag(zone, (first + i) % GROUPS, targets[i], i % 2 == 0);
+      frame_shift[(first + i) % GROUPS] = 0;
+    end
+
+    // Far outside the window the group stays out, and the others run on
+    g = (first + 1) % GROUPS;
+    reg_write(ADDR_CTRL, 32'hF & ~(32'd1 << g));
+    set_lag(g, 40.0, 41.0);
+    lag = pin_lag(g);
+    reg_write(ADDR_CTRL, 32'hF);
+    for (int f = 0; f < 4; f++) begin
+      run_frame(0, zone, 0, 6, MODE_RANDOM, 40);
+      reg_check(ADDR_STATUS);
+      if (model.member[g] == MEMBER_IN)
+        fail($sformatf("group %0d joined with its frame start %0.2f ns after the others'", g, lag));
+    end
+    $display("group %0d, frame start %0.2f ns after the others': stays out", g, lag);
+    frame_shift[g] = 0;
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 40);
+    if (model.member[g] != MEMBER_IN)
+      fail($sformatf("group %0d did not join once back in step", g));
     reg_check(ADDR_STATUS);
     check_counters();
   endtask
@@ -1677,6 +1842,7 @@ module placitas_xtc_tb;
     for (int g = 0; g < GROUPS; g++) begin
       pix_phase[g] = rnd_range(0, 1990) / 1000.0;
       loose_until[g] = 0;
+      frame_shift[g] = 0;
       pix_cycle[g] = 0;
       pix_rst_n[g] = 0;
       adc_valid[g] = 0;
@@ -1746,6 +1912,7 @@ module placitas_xtc_tb;
     wait (tests_go);
     if (test_name == "regload") begin
       test_regload();
+      test_regstall();
       core_cycles(40);
       finish_run();
     end
@@ -1782,6 +1949,7 @@ module placitas_xtc_tb;
     wait (tests_go);
     if (test_name == "joins") begin
       test_joins();
+      test_lag();
       core_cycles(40);
       finish_run();
     end
@@ -1816,8 +1984,27 @@ module placitas_xtc_tb;
 
   initial begin
     wait (tests_go);
+    if (test_name == "lag") begin
+      test_lag();
+      core_cycles(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "regstall") begin
+      test_regstall();
+      core_cycles(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
     #(1.0);
-    if (!(test_name inside {"workload", "resets", "reset_min", "lms", "regload", "swap", "disable", "realign", "joins", "edges", "dither", "core_reset"})) begin
+    if (!(test_name inside {"workload", "resets", "reset_min", "lms", "regload", "swap", "disable", "realign",
+                            "joins", "edges", "dither", "core_reset", "lag", "regstall"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -32,6 +32,12 @@ package xtc_model_pkg;
   localparam int        HOLD_JOIN  = 36;
   localparam int        HOLD_DROP  = 50;
 
+  // A frame-start pass waits for a waiting group whose frame start reaches the pins within 12 ns
+  // of the first included group's. Past the 17-cycle wait and two cycles of crossing, such a
+  // group can't join, so the model forbids a join only well beyond that.
+  localparam real       JOIN_WINDOW_NS = 12.0;
+  localparam int        JOIN_LATEST    = 24;
+
   typedef enum int {MEMBER_OUT, MEMBER_WAIT, MEMBER_IN} member_t;
 
   // ARITHMETIC
@@ -497,6 +503,11 @@ package xtc_model_pkg;
     int         errors;
     int         max_messages;
 
+    // The last frame-start pass of included groups, for a waiting group's late frame start
+    int         start_frame;
+    realtime    start_first;
+    bit [3:0]   start_waiting;
+
     bit         write_pending;
     bit [15:0]  write_addr;
     bit [31:0]  write_data;
@@ -517,6 +528,9 @@ package xtc_model_pkg;
       frame_floor = 0;
       forbid_frame = -1;
       forbid_index = 0;
+      start_frame = -1;
+      start_first = 0;
+      start_waiting = 0;
       write_pending = 0;
       passes = 0;
       pixels_checked = 0;
@@ -556,7 +570,19 @@ package xtc_model_pkg;
               fail($sformatf("dark offset of beam %0d is in use while still undecided",
                              g * BEAMS + i));
       s = integ[g].sample(sof, data, dark_used, frame_id, set_index, t);
-      if (s != null) fifo[g].push_back(s);
+      if (s == null) return;
+      fifo[g].push_back(s);
+      if (s.sof && start_waiting[g] && s.frame == start_frame) late_start_check(g, s);
+    endfunction
+
+    // A waiting group whose frame start lags the first included group's by at most the window
+    // must have joined the frame-start pass, which waits for it.
+    function void late_start_check(int g, pix_set s);
+      if (member[g] != MEMBER_WAIT || loose[g]) return;
+      if (s.done < start_first || s.done > start_first + JOIN_WINDOW_NS) return;
+      fail($sformatf("group %0d is missing from a frame-start pass with its frame start %0.2f ns after the others'",
+                     g, s.done - start_first));
+      start_waiting[g] = 0;
     endfunction
 
     // MEMBERSHIP
@@ -668,6 +694,7 @@ package xtc_model_pkg;
         if (member[g] == MEMBER_WAIT && !pass_sof)
           fail($sformatf("group %0d joins at %0.3f ns in a pass that is not a frame start", g, t_pins));
       end
+      if (pass_sof && any_in) join_wait_check(chosen, live);
       if (pass_frame < frame_floor || pass_frame == forbid_frame && pass_index >= forbid_index)
         fail($sformatf("pass at %0.3f ns of set %0d.%0d, from a frame that should have been discarded",
                        t_pins, pass_frame, pass_index));
@@ -777,6 +804,34 @@ package xtc_model_pkg;
         note = cand[c].run_pass(x, live, info.zone, learn, info.blank, t);
         if (note != "") fail(note);
         cand[c].failed = 0;
+      end
+    endfunction
+
+    // Frame-start wait
+    // Called before the members change. The pass may wait for a waiting group only up to about 17
+    // cycles past the first included frame start, and one that lags by no more than the window
+    // must be in it.
+    function void join_wait_check(pix_set chosen[GROUPS], bit [3:0] live);
+      bit found = 0;
+      start_waiting = 0;
+      for (int g = 0; g < GROUPS; g++)
+        if (live[g] && member[g] == MEMBER_IN && (!found || chosen[g].done < start_first)) begin
+          start_first = chosen[g].done;
+          found = 1;
+        end
+      start_frame = found ? pass_frame : -1;
+      if (!found) return;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (member[g] != MEMBER_WAIT || loose[g]) continue;
+        if (live[g]) begin
+          if (chosen[g].done > start_first + JOIN_LATEST * core_period)
+            fail($sformatf("a frame-start pass waited for group %0d, with its frame start %0.2f ns after the others'",
+                           g, chosen[g].done - start_first));
+          continue;
+        end
+        start_waiting[g] = 1;
+        for (int i = 0; i < fifo[g].size(); i++)
+          if (fifo[g][i].sof && fifo[g][i].frame == pass_frame) late_start_check(g, fifo[g][i]);
       end
     endfunction
 
