@@ -39,29 +39,6 @@ module lms_slice
 );
 
   localparam int STEP_Q_W = COEF_W + 1;
-  localparam int SUM_W    = COEF_W + 2;
-
-  // DIFFERENCE
-  // c - q sits in the one-cycle loop below, ahead of the saturation and the parity, so it is formed
-  // as a Kogge-Stone tree rather than a ripple of 14 bits.
-  function automatic logic [SUM_W-1:0] difference(input logic [SUM_W-1:0] minuend,
-                                                   input logic [SUM_W-1:0] subtrahend);
-    logic [SUM_W-1:0] generate_bits;
-    logic [SUM_W-1:0] propagate_bits;
-    logic [SUM_W-1:0] half_sum;
-    generate_bits  = minuend & ~subtrahend;
-    propagate_bits = minuend ^ ~subtrahend;
-    half_sum       = propagate_bits;
-    for (int span = 1; span < SUM_W; span = 2 * span) begin
-      for (int bit_index = SUM_W - 1; bit_index >= span; bit_index--) begin
-        generate_bits[bit_index]  = generate_bits[bit_index]
-                                    | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
-        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
-      end
-    end
-    // The carry into bit 0 is the 1 of the two's complement
-    return half_sum ^ {generate_bits[SUM_W-2:0] | propagate_bits[SUM_W-2:0], 1'b1};
-  endfunction
 
   typedef enum logic [1:0] {
     OP_LMS      = 2'd0,
@@ -220,12 +197,12 @@ module lms_slice
     end else begin : g_neighbor
       localparam int NEIGHBOR = (tap < HALF) ? tap : tap - 1;
 
-      logic [SUM_W-1:0]  sum;
+      logic [COEF_W+1:0] sum;
       logic              overflow;
       logic              unchanged;
 
       // c - q saturates to the coefficient itself only at the end of the range it moves toward.
-      assign sum       = difference({{2{coef[COEF_W-1]}}, coef}, {lms_step[NEIGHBOR][STEP_Q_W-1], lms_step[NEIGHBOR]});
+      assign sum       = {{2{coef[COEF_W-1]}}, coef} - {lms_step[NEIGHBOR][STEP_Q_W-1], lms_step[NEIGHBOR]};
       assign overflow  = (sum[COEF_W+1:COEF_W-1] != 3'b000) && (sum[COEF_W+1:COEF_W-1] != 3'b111);
       assign unchanged = lms_zero[NEIGHBOR]
                          || (lms_negative[NEIGHBOR] && (coef == 12'h7FF))
