@@ -132,6 +132,18 @@ proc router_markers {report} {
   return [list $grid [expr {$total - $grid}]]
 }
 
+# Signal nets named in a marker report
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {match net} [regexp -all -inline {net:(\S+)} $text] {
+    if {$net ni {VDD VSS}} { dict set nets $net 1 }
+  }
+  return [dict keys $nets]
+}
+
 # REPORT
 # Writes the report and returns its text
 proc eco_report {file design margins before after changes notes} {

@@ -102,8 +102,23 @@ if {![llength $missed]} {
   set start [clock milliseconds]
   detailed_route -output_drc $DRC_REPORT -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-  set route_time [expr {([clock milliseconds] - $start) / 1000.0}]
   set markers [tcl::mathop::+ {*}[router_markers $DRC_REPORT]]
+
+  # A few markers can stay on nets that the incremental route boxed in. Their
+  # wires are taken up and routed once more, twice at most.
+  for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+    set retried [marker_nets $DRC_REPORT]
+    foreach name $retried {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    lappend notes [format "Route again, round %d: %d markers on %d nets" $round $markers [llength $retried]]
+    file delete $DRC_REPORT
+    detailed_route -output_drc $DRC_REPORT -bottom_routing_layer $MIN_ROUTING_LAYER \
+      -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+    set markers [tcl::mathop::+ {*}[router_markers $DRC_REPORT]]
+  }
+  set route_time [expr {([clock milliseconds] - $start) / 1000.0}]
   lappend notes [format "Wires removed %d, repairs %s, cells put back after repair %d" \
     $removed_wires [join $missed " and "] $put_back]
   lappend notes [format "Detailed route %.0f s, router markers %d" $route_time $markers]
