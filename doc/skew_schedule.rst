@@ -27,6 +27,19 @@ None was needed: top-route-5 meets setup and hold at sign-off with the bank
 group alone. The measured column comes from the check on the flat layout,
 with the name of the run that gave it.
 
+pix_clk
+-------
+
+The pix_clk trees have no scheduled group. Each partition delays its whole
+tree by a chain of five buffers at the root, so that the falling-edge ADC
+capture registers keep their setup at the early extreme of the pix_clk duty
+cycle (doc/constraints.rst, ADC capture). The capture registers also get a
+buffer of their own on each leaf, which clocks them a little after the rest
+of their tree but inside its skew limit of 80 ps. Their insertion at SS must
+be at least 230 ps over both levels, and no pix_clk register may exceed
+350 ps. On top-route-6 the flow's clock report reads 239.6 ps at the capture
+registers and 282.9 ps at the latest register, at SS.
+
 How a group is measured
 -----------------------
 

@@ -12,3 +12,11 @@ top-cts-strip,top,8c6af83-dirty,clock tree,-429.2,-256505.6,3.4,,,6049.1,,TAPS 9
 top-route-5,top,58ce270,final,3.5,0,8.4,0,0,5467.7,24495,TAPS 9; slice registers the register word; port buffers in rows under the partitions; channels between partitions blocked; routed with no marker; setup and hold are sign-off's
 eco-1,partition,ec18dd5-dirty,eco,23.2,0,10.4,0,0,,,ECO after routing on partition-route-3 at margins of 23 and 10 ps; one hold buffer resized; 2 nets routed again; router's timer
 eco-1,top,ec18dd5-dirty,eco,1.6,0,12.1,0,0,,,ECO after routing on top-route-5 at margins of 28 and 12 ps; setup repair stopped at +1.6 ps; 10 hold buffers and 27 cells resized; 1154 nets routed again in 55 to 71 s of detailed routing; router's timer
+partition-route-4,partition,1042299,final,22.2,0,9.7,0,0,2773.6,14925,duty cycle 45 to 55% as edge uncertainty; five root buffers on pix_clk; capture clock buffers BUFx6f; outline fixed at freeze; sign-off's setup (FF, ADC capture; +63.6 ps at SS) and hold
+top-trial-1,top,31b0144-dirty,clock tree,-45.2,,,,,,,prefix adders in the LMS engine; synthesis relaxed to its -146 ps misread; stopped in detailed routing (global route -172.0 ps; 13% of the die over capacity)
+top-trial-2,top,b49ba76-dirty,clock tree,-50.6,,-397.6,,,,,synthesis leaves the core_clk to reg_clk crossing out; repair margin 28 ps; rejoin wait on the pass decision path; stopped
+top-trial-3,top,ca07837,clock tree,-18.2,-80.1,12.0,,,,,wait terms and pix-up levels registered; duty cycle as edge uncertainty; slice loop short; stopped
+top-trial-4,top,8adeef2,route,27.4,,,0,733,,25332,prefix slices; synthesis aims 70 ps inside the period; global route -218.6 ps after repair; 14% of the die over capacity; 733 router markers
+top-trial-5,top,20bb599,route,20.7,,,0,78,,25103,engine adders plain; setup repair on global routes at 10 ps (-26.1 ps after it); 11.7% over capacity; 78 router markers
+top-trial-6,top,20bb599-dirty,route,13.1,,,0,291,,25103,repair after the tree at 10 ps; global route -35.7 ps; stopped at 291 markers after 25 minutes
+top-route-6,top,1042299,final,33.1,0,12.2,0,0,5500.8,24907,synthesis leaves the core_clk to reg_clk crossing out and aims 70 ps inside the period; plain adders; ECO stage from +14.6 to +28.8 ps in the router's timer; sign-off's setup (FF, ADC capture; +36.0 ps at SS) and hold
