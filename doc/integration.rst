@@ -5,8 +5,9 @@ Placitas-XTC is delivered as one hardened block, ``placitas_xtc``, which the
 chip places four times for its 256 beams. The block holds four instances of
 the partition ``xtc_partition`` and eight fakeram_256x128 banks. These notes
 give what chip integration needs beyond the interface document
-(doc/interface.rst). The figures below come from top-route-5 with
-partition-route-3, the layouts signed off in runs/signoff-placitas_xtc-2.txt.
+(doc/interface.rst). The figures below come from top-route-6 with
+partition-route-4, the layouts signed off in runs/signoff-placitas_xtc-3.txt,
+unless a row names another run.
 
 Hand-off views
 --------------
@@ -120,8 +121,10 @@ Port budgets
 
 Budgets in core_clk and reg_clk count from the mean clock arrival at the
 port's registers, so the chip's tree insertion cancels out of them. The ADC
-budgets count from pix_clkG at the pin. Every input is taken as driven by a
-BUFx4_ASAP7_75t_R, and every output carries 5 fF.
+budgets count from pix_clkG at the pin, and the paths between pix_clkG's two
+edges carry 100 ps more uncertainty for setup and for hold, for the duty
+cycle of 45% to 55% (doc/constraints.rst, ADC capture). Every input is taken
+as driven by a BUFx4_ASAP7_75t_R, and every output carries 5 fF.
 
 ============================= ========= ============ =============== ================
 Ports                         Clock     Counted from Input min / max Output min / max
@@ -203,10 +206,12 @@ assumption of this block, and the drop depends on it:
 ======================================== ============ ========== ========== ======================
 Feed                                     Points       VDD drop   VSS drop   Run
 ======================================== ============ ========== ========== ======================
-assumed map, 16 um pads                  648 / 720    1.40%      0.89%      sign-off of
+assumed map, 16 um pads                  648 / 720    1.47%      0.89%      sign-off of
+                                                                            top-route-6
+one point per bump, on the nearest strap 24 / 24      2.89%      3.30%      runs/handoff-1.rst,
                                                                             top-route-5
-one point per bump, on the nearest strap 24 / 24      2.89%      3.30%      runs/handoff-1.rst
-VSS columns moved off the west edge      648 / 648    1.40%      1.91%      runs/handoff-1.rst
+VSS columns moved off the west edge      648 / 648    1.40%      1.91%      runs/handoff-1.rst,
+                                                                            top-route-5
 ======================================== ============ ========== ========== ======================
 
 The VDD drop peaks at the east edge, the farthest point from a VDD column.

@@ -9,8 +9,9 @@ between them set the outline. The top's own logic fills the rows that are
 left, at low density.
 
 All figures are those of run top-route-5 (commit 58ce270) at TAPS 9, which is
-described at the end. Positions are in um from the south-west corner of the
-die.
+described at the end, unless they name top-route-6, the signed-off layout of
+the release, which keeps this floorplan. Positions are in um from the
+south-west corner of the die.
 
 Outline
 -------
@@ -301,16 +302,18 @@ Both failing groups close with the clock tree, where the banks are clocked
 Open items
 ----------
 
-* After extraction the router's timer reads three LMS engine endpoints short
-  by up to 5.4 ps (b_product and lms_q registers). Sign-off, with its own
-  extraction, reads +3.5 ps on the same layout, and flat timing agrees
-  (runs/flat-1.rst). The ECO stage after routing reaches only +1.6 ps on the
-  router's timer (runs/eco-1.rst), so the margin stays thin.
+* On top-route-5 the router's timer read three LMS engine endpoints short by
+  up to 5.4 ps after extraction, and sign-off read +3.5 ps. top-route-6 takes
+  the same floorplan to +28.8 ps in the router's timer and +36.0 ps at SS in
+  sign-off, through synthesis that aims inside the period and the ECO stage
+  (runs/top-route-6.rst).
 * The drop above is computed at placement with the default activity and
   fixed figures for the banks and partitions. Sign-off, with the workload
-  and the assumed bump map of the integration notes, reads 1.40% on VDD and
-  0.89% on VSS.
+  and the assumed bump map of the integration notes, reads 1.47% on VDD and
+  0.89% on VSS on top-route-6.
 * The global route is most crowded at the top of the banks between pairs 0
-  and 1, 129% of what detailed routing can fill at the west edge of
-  u_bank1_a, where top-route-3 left its router markers. This run routed it
-  without a marker, but the margin there is small.
+  and 1, at the west edge of u_bank1_a. Logic with wide prefix adders raised
+  the share of the die over routing capacity there from 9% to 12 to 14%, and
+  detailed routing then left 78 to 733 markers (runs/top-route-6.rst). The
+  released netlist is back at 8.3% at global route and routes without a
+  marker, but the margin there is small.
