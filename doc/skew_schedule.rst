@@ -16,14 +16,14 @@ Groups
 ====== ========================== ============ ================================== ====================
 Group  Clock pins                 Offset at SS Reason                             Measured at SS
 ====== ========================== ============ ================================== ====================
-banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    -94.0 to -98.5 ps,
-       fakeram_256x128 banks                   every corner, and the bank reads   mean -96.5 ps, flat
-                                               gain the same time                 on top-route-5 (run
-                                                                                  flat-1)
+banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    -92.3 to -94.3 ps,
+       fakeram_256x128 banks                   every corner, and the bank reads   mean -93.1 ps, flat
+                                               gain the same time                 on top-route-6 (run
+                                                                                  flat-2)
 ====== ========================== ============ ================================== ====================
 
 Further groups would be added from placed timing, each with its reason.
-None was needed: top-route-5 meets setup and hold at sign-off with the bank
+None was needed: top-route-6 meets setup and hold at sign-off with the bank
 group alone. The measured column comes from the check on the flat layout,
 with the name of the run that gave it.
 
@@ -37,8 +37,10 @@ cycle (doc/constraints.rst, ADC capture). The capture registers also get a
 buffer of their own on each leaf, which clocks them a little after the rest
 of their tree but inside its skew limit of 80 ps. Their insertion at SS must
 be at least 230 ps over both levels, and no pix_clk register may exceed
-350 ps. On top-route-6 the flow's clock report reads 239.6 ps at the capture
-registers and 282.9 ps at the latest register, at SS.
+350 ps. On top-route-6 the flat check reads 276.8 to 281.0 ps at the capture
+registers and 234.6 to 281.0 ps over every pix_clk register, skew 46.1 ps,
+at SS from the late arrivals (run flat-2). The flow's clock report reads
+239.6 ps at the capture registers from the early arrivals.
 
 How a group is measured
 -----------------------

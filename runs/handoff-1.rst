@@ -176,3 +176,27 @@ Not checked
   the signed-off one, was not checked again.
 - The clock insertion of the partitions' registers comes from their views,
   not from their netlists.
+
+On top-route-6
+--------------
+
+``make handoff`` and ``make handoff-check`` were run again on top-route-6
+with partition-route-4, the released layouts (commit e6a402a), against the
+sign-off run of runs/signoff-placitas_xtc-3.txt. Every figure now equals
+sign-off's to 0.01 ps, hold at FF included, because the worst hold path is no
+longer a reg_clk port path:
+
+.. code-block:: text
+
+   mode   corner check   read-back   sign-off    diff  result (ps)
+   func   FF     hold        12.20      12.20   -0.00  pass
+   func   FF     setup       33.07      33.07   -0.00  pass
+   func   SS     hold        35.75      35.75   +0.00  pass
+   func   SS     setup       36.00      36.00   +0.00  pass
+   shift  FF     hold        12.20      12.20   -0.00  pass
+   shift  FF     setup      460.35     460.35   -0.00  pass
+   shift  SS     hold        35.75      35.75   +0.00  pass
+   shift  SS     setup      388.31     388.31   -0.00  pass
+   PASS read-back: all 8 figures within 2.0 ps of sign-off
+
+The drop with one feed point per bump was not read again on top-route-6.
