@@ -452,6 +452,22 @@ The die width is four partitions, three channels and 3.456 um at each side,
 and the height follows from the ratio of 1.6, because the stack of
 partition, strip and banks (182 um) is lower.
 
+Changes after the freeze:
+
+=========================================== ======================================
+Change                                      Reason
+=========================================== ======================================
+frame-start wait for a rejoining group      review case C4
+copy outside the flyback for a held write   review case C5
+pix-up levels and the wait's terms          the wait's path into the bank
+registered once more                        address after the clock tree (-50.6 ps)
+assertions in reg_file and frame_ctrl       mutants 12 and 100; no logic
+=========================================== ======================================
+
+Prefix adders written into the LMS engine and the slices were tried for the
+setup margin and taken back, because their wiring crowded the routing
+(runs/top-route-6.rst).
+
 Timing budget
 -------------
 
