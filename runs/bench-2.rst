@@ -230,9 +230,17 @@ Its lock, design, bench, coverage and mutant checks pass as before, with
 257 of 257 lines, 105 of 105 branches, and 30 of 30 and 16 of 20 mutants
 before and after the change.
 
+Released RTL
+------------
+
+On the released RTL (commit d314939) all twelve runs pass in the simulator
+(``make sim``: 12 passed, 0 failed) and in the sign-off command's Verilator,
+and the gate-level runs of both sign-off runs pass (24 of 24 items each,
+runs/signoff-xtc_partition-3.txt and runs/signoff-placitas_xtc-3.txt).
+
 Not run
 -------
 
-- The gate-level runs of the sign-off command (gatesim) with the changed
-  bench, and the rest of the sign-off of both levels.
+- The gate-level runs with the bench as it stood at commit c33c4ac; they
+  ran only on the released RTL, above.
 - ``reset_min`` in the simulator on the old RTL. In Verilator it passes there.
