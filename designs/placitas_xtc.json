@@ -4,6 +4,7 @@
     "rtl/xtc_pkg.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/adc_capture.sv",
     "rtl/dark_subtract.sv",
     "rtl/integrator.sv",
