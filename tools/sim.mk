@@ -1,7 +1,9 @@
 SIM_OUT ?= build/sim
 SIM_TOP := placitas_xtc_tb
 SIM_LIST := tb/placitas_xtc_tb.f
-SIM_SOURCES := $(RTL_ALL) $(wildcard tb/*.sv) $(SIM_LIST)
+# The bench's list predates the clock gates: their wrapper and the gate's model are added here
+SIM_EXTRA := rtl/clock_gate.sv tests/models/icg.sv
+SIM_SOURCES := $(RTL_ALL) $(wildcard tb/*.sv) $(SIM_LIST) $(SIM_EXTRA)
 SIM_THREADS ?= 4
 SIM_PERIOD ?= 0.8889
 SIM_TIMEOUT ?= 1800
@@ -22,7 +24,7 @@ sim-build-verilator: $(SIM_VERILATOR)
 $(SIM_VERILATOR): $(SIM_SOURCES)
 	@mkdir -p $(SIM_OUT)/verilator
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-initial unique -j $(SIM_THREADS) \
-	  -f $(SIM_LIST) --top $(SIM_TOP) -Mdir $(SIM_OUT)/verilator > $(SIM_OUT)/verilator/build.log 2>&1 \
+	  -f $(SIM_LIST) $(SIM_EXTRA) --top $(SIM_TOP) -Mdir $(SIM_OUT)/verilator > $(SIM_OUT)/verilator/build.log 2>&1 \
 	  || { tail -n 30 $(SIM_OUT)/verilator/build.log; exit 1; }
 
 # Run every name:seed of $(2) with command $(3) and extra options $(4) (random start) and $(5)
@@ -53,13 +55,13 @@ sim-verilator: $(SIM_VERILATOR)
 	$(call sim_runs,verilator,$(SIM_RUNS),$(SIM_VERILATOR),+verilator+rand+reset+2 +verilator+seed+SEED,)
 
 sim:
-	$(call sim_runs,poppy,$(SIM_RUNS),$(SIM) sim -f $(SIM_LIST) --timescale 1ns/1ps --top $(SIM_TOP) \
+	$(call sim_runs,poppy,$(SIM_RUNS),$(SIM) sim -f $(SIM_LIST) $(SIM_EXTRA) --timescale 1ns/1ps --top $(SIM_TOP) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_OUT)/poppy,\
 	  --seed SEED --two-state=random:SEED --two-state-module placitas_xtc,--seed SEED)
 
 # Four states from an all-X start: no control output may be X or Z after the resets, and no
 # pixel may be X while valid
 sim-xcheck:
-	$(call sim_runs,xcheck,$(SIM_XCHECK_RUNS),$(SIM) sim -f $(SIM_LIST) --timescale 1ns/1ps \
+	$(call sim_runs,xcheck,$(SIM_XCHECK_RUNS),$(SIM) sim -f $(SIM_LIST) $(SIM_EXTRA) --timescale 1ns/1ps \
 	  --top $(SIM_TOP) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  --cache $(SIM_OUT)/poppy,--seed SEED,--seed SEED)
