@@ -59,6 +59,20 @@ if {$level eq "flat"} {
 set ::clock_tree_built 1
 foreach file $sdc_files { read_sdc $file }
 set_propagated_clock [all_clocks]
+
+# The timer passes no edge through a clock gate whose test enable is held at 1, so in the shift mode
+# the scan flops' own enables are held in place of scan_en, which then reaches the gates free.
+# CHECK_SCAN_CASE=port keeps the constraints' hold on the port, to see the unclocked count fail.
+if {$mode eq "shift" && !([info exists ::env(CHECK_SCAN_CASE)] && $::env(CHECK_SCAN_CASE) eq "port")} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical -quiet */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_enables $pin }
+  }
+  if {![llength $scan_enables]} { error "no scan flop enables found" }
+  set_case_analysis 1 [get_pins $scan_enables]
+  puts "Shift mode: [llength $scan_enables] scan flop enables held at 1"
+}
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 puts "Loaded $level ($design) at $corner in mode $mode from [join $runs {, }]"

@@ -15,14 +15,25 @@ report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -fo
 puts "\nWorst path, $check, $level, mode $mode, $corner"
 report_checks -path_delay $delay -fields {slew cap fanout} -digits 1
 
+# UNCLOCKED REGISTERS
+# A register that no clock edge reaches is left out of every path above, so any fails the check
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin arrival_max_rise] eq "-INF" && [get_property $pin arrival_max_fall] eq "-INF"} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "\nUnclocked registers, mode $mode: [llength $unclocked] of [llength [all_registers -clock_pins]]"
+foreach pin [lrange $unclocked 0 9] { puts "  $pin" }
+
 # VERDICT
 set worst [expr {[sta::worst_slack_cmd $delay] * 1e12}]
 set wns [expr {min(0.0, $worst)}]
 set tns [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]
 set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
 set route "from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
-set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+set verdict [expr {$worst < 0 || [llength $unclocked] ? "FAIL" : "PASS"}]
 puts [format "\n%-5s %-9s %-5s %-6s %-6s %9s %10s %12s" result level mode corner check "WNS (ps)" "TNS (ps)" "worst (ps)"]
 puts [format "%-5s %-9s %-5s %-6s %-6s %9.1f %10.1f %12.1f" $verdict $level $mode $corner $check $wns $tns $worst]
-puts "$verdict timing, $check in mode $mode at $corner, worst path $route"
+puts "$verdict timing, $check in mode $mode at $corner, worst path $route, [llength $unclocked] unclocked registers"
 if {$verdict eq "FAIL"} { exit 1 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. gates.tcl]
 set_thread_count $NUM_CORES
 
 # READ DESIGN
@@ -40,6 +41,7 @@ set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER {*}$cts_args
 report_cts
+buffer_gate_outputs BUFx4_ASAP7_75t_L
 
 # CAPTURE OFFSET
 # The ADC capture registers sit next to the pix_clk pin and come out of a
@@ -66,6 +68,19 @@ foreach cell $PIX_ROOT_DELAY {
 }
 puts "Root delay: [llength $PIX_ROOT_DELAY] buffers"
 detailed_placement
+
+# GATED BRANCHES
+# The tree builder balances each gated branch by its gate's own insertion.
+# A branch that still comes early is padded at its gate up to the mean of
+# its clock's registers.
+set GATE_TOLERANCE 10.0              ;# ps at SS
+set GATE_PAD_BUFFERS {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set settle_placed {detailed_placement; estimate_parasitics -placement}
+eval $settle_placed
+foreach clock {core_clk pix_clk} {
+  set reference [pins_mean_arrival [all_registers -rise_clock $clock -clock_pins] $clock func_ss]
+  pad_gate_branches $clock func_ss $reference $GATE_TOLERANCE $GATE_PAD_BUFFERS $settle_placed
+}
 
 # Port budgets count from the registers' mean arrival once the tree stands,
 # so the tree's wires are estimated before the constraints are read again,
@@ -134,6 +149,8 @@ puts [format "Hold cells %d, %.1f um2, %.1f%% of %.1f um2 of cells" [llength $ho
 if {$hold_share >= $HOLD_AREA_LIMIT} {
   lappend plan_failures "hold cells take [format %.1f $hold_share]% of the cell area"
 }
+
+lappend plan_failures {*}[report_gates]
 
 if {[llength $plan_failures]} {
   error "clock tree stage off plan: [join $plan_failures {; }]"

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. eco.tcl]
+source [file join [file dirname [info script]] .. gates.tcl]
 set_thread_count $NUM_CORES
 
 # READ DESIGN
@@ -135,6 +136,10 @@ if {![llength $missed]} {
   report_worst_slack -min
   report_tns
 }
+
+# CLOCK GATES
+# Each gate's enable against its own clock pin, on the extracted route
+set gate_failures [report_gates]
 
 # SAVE
 write_db $::env(RESULTS_DIR)/6_eco.odb

@@ -54,6 +54,10 @@ proc clock_port {net} {
     if {[llength $ports] > 0} { return [[lindex $ports 0] getName] }
     set driver [driver_of $net]
     if {$driver eq "NULL"} break
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
     set inputs [lmap pin [[$driver getInst] getITerms] {
       expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}
     }]

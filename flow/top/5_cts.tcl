@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] .. skew_schedule.tcl]
+source [file join [file dirname [info script]] .. gates.tcl]
 set_thread_count $NUM_CORES
 
 # READ DESIGN
@@ -49,11 +50,22 @@ dict for {group plan} $skew_schedule {
 # pix_clkG gets no tree: its port stands under the pin of partition G.
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set GATE_BUFFER BUFx4_ASAP7_75t_L
 set TREE_CLOCKS {core_clk reg_clk}
 set tree_nets [lmap port $TREE_CLOCKS {[[$block findBTerm $port] getNet] getName}]
+
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+
+# A net behind a clock gate gets a tree only when it is listed, and the
+# trees above are balanced against it only when it stands first
+set gated_nets [lmap gate [clock_gates] {[gate_output $gate] getName}]
+puts "Gated clock nets: [llength $gated_nets]"
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -clk_nets $gated_nets {*}$cts_args
+}
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -clk_nets $tree_nets {*}$cts_args
 report_cts
+buffer_gate_outputs $GATE_BUFFER
 set settle_placed {detailed_placement; estimate_parasitics -placement}
 eval $settle_placed
 
@@ -92,6 +104,13 @@ foreach name $PARTITION_INSTANCES {
 }
 eval $settle_placed
 puts "Partition pads $partition_pads"
+
+# GATED BRANCHES
+# A branch that still comes early after the tree is padded at its gate up
+# to the mean of the top's registers.
+set GATE_TOLERANCE 10.0              ;# ps at SS
+set top_mean [mean_arrival [register_clock_pins core_clk] core_clk func_ss]
+pad_gate_branches core_clk func_ss $top_mean $GATE_TOLERANCE $PAD_BUFFERS $settle_placed
 
 # SCHEDULED GROUPS
 # Each group gets a balanced tree of its own from a root buffer at the
@@ -275,6 +294,8 @@ puts [format "Hold cells %d, %.1f um2, %.1f%% of %.1f um2 of cells" [llength $ho
 if {$hold_share >= $HOLD_AREA_LIMIT} {
   lappend failures [format "hold cells take %.1f%% of the cell area" $hold_share]
 }
+
+lappend failures {*}[report_gates]
 
 if {[llength $failures]} {
   error "clock tree stage off plan: [join $failures {; }]"
