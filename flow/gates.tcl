@@ -117,14 +117,17 @@ proc remove_gate_pad {pad} {
   odb::dbNet_destroy $to
 }
 
-# Each gated branch whose registers come earlier than the reference by more
+# Each gated branch of registers that comes earlier than the reference by more
 # than the tolerance gets pads in front of its gate, the best of the cells
 # each time. Settle brings the parasitics up to date after an edit.
 proc pad_gate_branches {clock scene reference tolerance pad_cells settle} {
   set pads 0
   puts [format "Gated branches of %s at %s against %.1f ps:" $clock $scene $reference]
   foreach gate [clock_gates] {
-    set pins [gate_register_pins [gate_output $gate]]
+    set pins {}
+    foreach pin [gate_register_pins [gate_output $gate]] {
+      if {[string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+    }
     set arrival [pins_mean_arrival $pins $clock $scene]
     if {$arrival eq ""} continue
     set start $arrival

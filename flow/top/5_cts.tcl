@@ -38,12 +38,14 @@ estimate_parasitics -placement
 
 # SCHEDULED PINS
 # The pins of the skew schedule are taken off the tree before it is built
-# and hung back on it afterwards at their offset.
+# and hung back on it afterwards at their offset. A pin behind a clock gate
+# is hung back by the gate's clock pin.
 set scheduled {}
 dict for {group plan} $skew_schedule {
   set members [group_members $group $plan]
-  foreach iterm $members { $iterm disconnect }
-  dict set scheduled $group $members
+  set entries [group_entries $members]
+  foreach iterm $entries { $iterm disconnect }
+  dict set scheduled $group [list $members $entries]
 }
 
 # CLOCK TREES
@@ -149,7 +151,8 @@ proc feed {root net} {
 }
 
 set group_roots {}
-dict for {group members} $scheduled {
+dict for {group pins} $scheduled {
+  lassign $pins members entries
   set plan [dict get $skew_schedule $group]
   set clock [dict get $plan clock]
   set offset [dict get $plan offset]
@@ -168,10 +171,10 @@ dict for {group members} $scheduled {
   # group tree
   set x 0
   set y 0
-  foreach iterm $members {
+  foreach iterm $entries {
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $members]}]
-    set y [expr {$y + $pin_y / [llength $members]}]
+    set x [expr {$x + $pin_x / [llength $entries]}]
+    set y [expr {$y + $pin_y / [llength $entries]}]
   }
   set net [odb::dbNet_create $block ${group}_clock]
   set root [odb::dbInst_create $block [$db findMaster $GROUP_ROOT_BUFFER] ${group}_clock_root]
@@ -179,7 +182,7 @@ dict for {group members} $scheduled {
   [$root findITerm Y] connect $net
   $root setLocation [expr {round($x)}] [expr {round($y)}]
   $root setPlacementStatus PLACED
-  foreach iterm $members { $iterm connect $net }
+  foreach iterm $entries { $iterm connect $net }
   clock_tree_synthesis -buf_list $GROUP_BUFFERS -clk_nets [$net getName] {*}$cts_args
   dict set group_roots $group $root
 

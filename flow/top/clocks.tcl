@@ -189,6 +189,27 @@ proc group_members {group plan} {
   return $members
 }
 
+# Where a group's pin is clocked through a gate, the gate's clock pin is
+# where the group's tree enters
+proc group_entries {members} {
+  set entries {}
+  foreach iterm $members {
+    set entry $iterm
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set entry [[$driver getInst] findITerm CLK]
+        break
+      }
+      if {![string match BUF* $master]} break
+      set net [[input_of [$driver getInst]] getNet]
+    }
+    lappend entries $entry
+  }
+  return $entries
+}
+
 proc group_talkers {members} {
   set talkers {}
   foreach iterm $members {
