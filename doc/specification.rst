@@ -399,8 +399,128 @@ top        seq_input      registers the scan sequencer inputs
 top        pixel_out      output registers of the four pixel streams
 ========== ============== =======================================================
 
-Wrappers hold every SRAM (coef_bank), synchronizer (sync_cell) and reset
-synchronizer (reset_sync). The design has no clock gates.
+Wrappers hold every SRAM (coef_bank), synchronizer (sync_cell), reset
+synchronizer (reset_sync) and clock gate (clock_gate).
+
+Clock gating
+------------
+
+Release 1.1 gates the clocks of registers that hold their value in most
+cycles. It changes no function, port, register or latency. Each gate is an
+instance of clock_gate, written by hand beside its group, which is the kit's
+integrated clock gate (ICGx2) in synthesis and a latch with an AND gate in
+simulation. Synthesis inserts no gates of its own.
+
+* A gate's enable is its group's load condition, or a wider condition taken
+  from registers, ORed with the reset of its domain, because the registers
+  are reset synchronously. A bank's gate has no reset term, since the macro
+  has no reset.
+* test_enable is scan_en at every gate, so every flip-flop shifts in the
+  shift mode.
+* Registers on one load condition share one gate, which serves more than ten
+  flip-flops. Every gated register keeps its load condition in the RTL, so
+  the design behaves the same with every gate open, and an assertion checks
+  that no load finds its gate closed.
+* A register that loads in every cycle (a value or zeros, a pulse, a counter,
+  a delay line) is gated only where its enable also covers the cycle that
+  clears it. The offer and pixel output registers are gated so, and their
+  assertions check that they hold zeros while not valid.
+* Enables on the LMS loop and on the bank read path come straight from a
+  register: take_possible ahead of the operand registers (take itself ends
+  on release 1.0's worst path), lms_pending for the dither and the step
+  buffers, s1_valid for the slice results, reg_rd_d for the read words and
+  the bank's ce pin register.
+* The falling-edge ADC capture registers, the synchronizers, the FIFO read
+  side and the integrator are not gated.
+
+The duty below is the share of cycles after reset in which a gate is open,
+measured on release 1.0's RTL at the power workload (test=workload, seed=1:
+90,860 core_clk and 40,391 pix_clk cycles, 118 sets and 70 offers in
+u_part0) by tests/duty/run.sh. The gated RTL gives the same counts. The
+saving is projected as flip-flops x (p_ff + p_tree) x (1 - duty) less the
+gate's own power, with p_ff 1.2 uW on core_clk and 0.5 uW on pix_clk for a
+held flip-flop, and p_tree the leaf share of the clock tree that the gate
+stops (0.30 and 0.13 uW in the partition, 0.47 uW at the top). A bank saves
+its clock-pin power, 3.03 mW x (1 - duty).
+
+=========  ===============  ===================================================  =======  =====  ========  ==========
+Level      Group            Registers                                            Flops    Clock  Duty      Saving, mW
+=========  ===============  ===================================================  =======  =====  ========  ==========
+partition  set              set_pixels, update_offer blank, pass_zone            276      core   0.13%     0.412
+partition  offer_choice     pointer, slot, slot_beam, slot_zone, armed           26       core   0.08%     0.037
+partition  offer_neighbors  slot_x                                               256      core   0.08%     0.382
+partition  offer_error      error                                                22       core   0.08%     0.031
+partition  offer_out        upd_valid, upd_beam, upd_zone, upd_err, upd_x        159      core   0.15%     0.236
+partition  unmixer_out      px_valid, px_data                                    23       core   2.19%     0.032
+partition  offset_read      pcfg_rdata                                           12       core   0.02%     0.016
+partition  fifo_entry x4    entries[n], one gate each                            4 x 257  pix    0.07%     0.648
+partition  offset_access    offsets, read_hold                                   204      pix    0.04%     0.128
+top        slot x8          LMS queue slot: row, err, x                          8 x 158  core   0.04%     2.110
+top        operand_x        op_x                                                 128      core   1.29%     0.211
+top        operand          op_err, op_tag                                       60       core   0.62%     0.100
+top        product x4       quotient, rest, fits, negative                       4 x 110  core   0.31%     0.732
+top        tag              d_pair, d_row, d_shift                               16       core   0.31%     0.027
+top        issue            issue_pair, lms_row, lms_q                           114      core   0.31%     0.190
+top        dither x4        dither generator of each pair                        4 x 41   core   0.08%     0.274
+top        step x4          slice lms_buf_row, lms_step, lms_zero, lms_negative  4 x 128  core   0.08%     0.854
+top        word x4          slice reg_word, reg_word_tap                         4 x 17   core   0.67%     0.113
+top        result x4        slice result, reg_rdata                              4 x 130  core   0.23%     0.866
+top        read_word x4     bank_ctrl reg_rd_data                                4 x 13   core   0.01%     0.087
+top        start            reg_file control and access fields                   57       core   0.79%     0.094
+top        request          reg_port acc_we, acc_addr, acc_wdata                 49       core   0.79%     0.081
+top        rdata            reg_port rdata_hold                                  32       core   0.79%     0.053
+top        pass             frame_ctrl pass_zone, set_zone, set_blank            72       core   0.35%     0.120
+top        bank x8          clock pin of each bank, enable ce                    macro    core   3.2-3.9%  23.386
+=========  ===============  ===================================================  =======  =====  ========  ==========
+
+The partition gates 2,006 of its 3,652 flip-flops behind 12 gates, and the
+top 3,548 of its 4,686 behind 40 gates, with 8 more at the banks. The LMS
+engine gains five flip-flops for its enables (take_possible and the four
+bits of lms_pending).
+
+Registers left ungated, with the reason:
+
+* loaded in every cycle, and not worth a covering enable: the window's pixel
+  shift register (384), the unmixer's row register and pipeline (531), the
+  differences of dark_subtract (208), stages A and B of the LMS engine (296),
+  the register file's counters and cleared read data (128), the pixel
+  outputs and sequencer inputs at the top (163), the bank pin registers and
+  delays, and every pulse, state and counter bit
+* kept free by design: the ADC capture registers (194), the integrator
+  (262), the FIFO read side and pointers, every synchronizer and the reset
+  pipelines
+* the reg_clk side of reg_port (135), where a held flip-flop at 100 MHz
+  draws about 0.1 uW and a gate would save under 10 uW
+* conditions of ten flip-flops or fewer, such as copy_row, s0_row and
+  reg_tap_q
+
+At the workload the ungated shift register, pipeline and differences carry
+data in only about 2.4% of their cycles, so the event counters (about
+0.13 mW), the top's pixel data (0.14 mW) and stages A and B (0.49 mW) are
+the next candidates.
+
+Projected power at the workload, in mW, against release 1.0's sign-off
+figures. The conservative figure counts no saving in the clock tree:
+
+=============== ========= ========== ==============
+Level           1.0       1.1        1.1,
+                                     conservative
+=============== ========= ========== ==============
+xtc_partition   5.46      3.54       3.93
+placitas_xtc    89.3      52.4       55.5
+=============== ========= ========== ==============
+
+The top's figure holds the banks' Liberty power (25.3 mW in release 1.0,
+1.9 mW projected), the 4 mW per bank that the limits add for the drop
+(32 mW, unchanged) and the four partitions. The power goals of the sign-off
+configurations are the conservative projections, 3.95 mW and 55.6 mW, both
+inside 4.40 mW and 82.0 mW (20% and 8% under release 1.0).
+
+Gating has three consequences in the layout. Every gated net is listed in
+its level's tree call and built before the tree above it, so that the tree
+is balanced against the gates' own insertion, and a gated branch that still
+comes early is padded at its gate. Every gate's output drives a buffer. Each
+gate's enable is timed at SS against the gate's clock pin after the tree.
 
 Floorplan
 ---------
@@ -462,6 +582,9 @@ copy outside the flyback for a held write   review case C5
 pix-up levels and the wait's terms          the wait's path into the bank
 registered once more                        address after the clock tree (-50.6 ps)
 assertions in reg_file and frame_ctrl       mutants 12 and 100; no logic
+clock gates at both levels (release 1.1)    power at the workload (5.46 mW and
+                                            89.3 mW in release 1.0); no change of
+                                            function, port or latency
 =========================================== ======================================
 
 Prefix adders written into the LMS engine and the slices were tried for the

@@ -139,3 +139,9 @@ scheme = "qualified"
 from = ["u_part_config.read_hold"]
 to = ["u_part_config.pcfg_rdata"]
 reason = "read data held while the acknowledge is high, and taken in core_clk under the synchronized acknowledge"
+
+# POWER
+# Release 1.1's conservative projection with clock gating (specification, "Clock gating")
+[[goal]]
+figure = "power_mw"
+max = 3.95
