@@ -4,6 +4,7 @@ module bank_ctrl
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // ACTIVE PORT, FROM FRAME CONTROL
   input  logic                   active_next,
@@ -70,7 +71,10 @@ module bank_ctrl
   logic [ROW_BITS-1:0]    act_rdata;
   logic [ROW_BITS-1:0]    wdata_row;
   logic [COEF_W:0]        tap_word;
+  logic                   read_word_clk;
   logic                   unused_rdata;
+  logic                   active_ce;       // ce of the bank in the active role
+  logic                   shadow_ce;
 
   // ACTIVE PORT
   // Passes come first. A register read waits for a cycle without one, and frame control pauses
@@ -180,23 +184,42 @@ module bank_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rd_done <= 1'b0;
-      reg_rd_data <= '0;
     end else begin
       reg_rd_done <= reg_rd_d;
-      if (reg_rd_d) begin
-        reg_rd_data <= tap_word;
-      end
+    end
+  end
+
+  // The word is taken from the bank's read data, so its gate opens on reg_rd_d, a register.
+  clock_gate u_gate_read_word (
+    .clk         (clk),
+    .enable      (reg_rd_d || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk) begin
+    if (!rst_n) begin
+      reg_rd_data <= '0;
+    end else if (reg_rd_d) begin
+      reg_rd_data <= tap_word;
     end
   end
 
   // CHECKS
   assign slice_write = (active ? a_we : b_we) && !copy_wdata;
+  assign active_ce   = active ? b_ce : a_ce;
+  assign shadow_ce   = active ? a_ce : b_ce;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(active ? b_we : a_we));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sh_rd_next && sh_wr_next));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_wr_next |-> !(sh_rd_next || sh_wr_next));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(reg_grant && copy_rd_next));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pass_rd_next && copy_rd_next));
+  // Each bank's clock is gated by its ce, so read data are good only in the cycle after a read.
+  // Every use of the active bank's data, and each slice read, follows a cycle with that bank's ce.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (pass_rd_d || copy_wdata || reg_rd_d) |-> $past(active_ce));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(sh_rd_next, 2) |-> $past(shadow_ce));
   // The roles seen by the read of a read-modify-write still hold at its write, so none straddles a swap.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    slice_write |-> ((active == active_d1) && (active_d1 == active_d2)));

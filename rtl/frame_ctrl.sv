@@ -4,6 +4,7 @@ module frame_ctrl
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // CONTROL
   input  logic [GROUPS-1:0]       group_en,
@@ -87,6 +88,8 @@ module frame_ctrl
   logic                    frame_start_pass;
   logic                    normal_pass;
   logic                    start;
+  logic                    pass_possible;  // true in every cycle of a start, from registers only
+  logic                    pass_clk;
   logic                    learn;
   logic [GROUPS-1:0]       pass_pop;
   logic [GROUPS-1:0]       discard;
@@ -236,16 +239,39 @@ module frame_ctrl
 
   assign hold = pending;
 
+  // PASS GATE
+  // The zone and blank mask of a pass load only at its start, which is decided too late in the
+  // cycle for a gate's enable. Every pass needs a head in some group and the spacing from the last
+  // pass, both taken straight from registers.
+  assign pass_possible = (|set_ready) && spacing_ok;
+
+  clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (pass_possible || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (!rst_n) begin
+      pass_zone <= '0;
+      set_zone  <= '0;
+      set_blank <= '0;
+    end else if (start) begin
+      pass_zone <= zone_q;
+      set_zone  <= zone_q;
+      set_blank <= blank_q;
+    end
+  end
+
   // PASS ROWS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_on   <= 1'b0;
       pass_row  <= '0;
-      pass_zone <= '0;
     end else if (start) begin
       pass_on   <= 1'b1;
       pass_row  <= '0;
-      pass_zone <= zone_q;
     end else if (pass_on) begin
       pass_on   <= (pass_row != 4'd15);
       pass_row  <= pass_row + 4'd1;
@@ -260,16 +286,10 @@ module frame_ctrl
       set_pop   <= '0;
       set_start <= 1'b0;
       set_learn <= '0;
-      set_zone  <= '0;
-      set_blank <= '0;
     end else begin
       set_pop   <= pop_next;
       set_start <= start;
       set_learn <= pass_pop & {GROUPS{learn}};
-      if (start) begin
-        set_zone  <= zone_q;
-        set_blank <= blank_q;
-      end
     end
   end
 
@@ -352,6 +372,7 @@ module frame_ctrl
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> spacing_ok);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> pass_possible);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_start_pass |-> !busy);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    (|shadow_write) |-> ((state == BANK_EQUAL) || (state == BANK_NEWER)));

@@ -4,6 +4,7 @@ module lms_engine
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // OFFERS FROM THE PARTITIONS
   input  logic [GROUPS-1:0]                 upd_valid,
@@ -19,6 +20,7 @@ module lms_engine
 
   // SLICES
   output logic [GROUPS-1:0]                 lms_push,
+  output logic [GROUPS-1:0]                 lms_pending,     // an update for this slice waits in issue
   output logic [BANK_ADDR_W-1:0]            lms_row,
   output logic [2*HALF*(COEF_W+1)-1:0]      lms_q,
   input  logic [GROUPS-1:0]                 lms_release,
@@ -78,6 +80,7 @@ module lms_engine
   logic [1:0]             take_group;
   logic                   blocked;          // issue or dither stage waited in the last cycle
   logic                   operands_free;    // no phase reads the operand registers after this cycle
+  logic                   take_possible;    // a take can come in this cycle
 
   // OPERANDS AND PHASES
   logic [ERR_W-1:0]       op_err [LANES];   // a copy for each lane
@@ -171,14 +174,31 @@ module lms_engine
     end
 
     // A full queue that pops writes the slot that is taken in the same cycle.
+    // Each slot has its own gate, so each keeps its registers in its own block.
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      always_ff @(posedge clk) begin
+      logic                   slot_clk;
+      logic [BANK_ADDR_W-1:0] row;
+      logic [ERR_W-1:0]       err;
+      logic [X_BITS-1:0]      x;
+
+      clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      ((upd_valid[group] && (q_write[group] == 1'(slot))) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
         if (push && (q_write[group] == 1'(slot))) begin
-          q_row[group][slot] <= in_row;
-          q_err[group][slot] <= upd_err[ERR_W*group +: ERR_W];
-          q_x[group][slot]   <= upd_x[X_BITS*group +: X_BITS];
+          row <= in_row;
+          err <= upd_err[ERR_W*group +: ERR_W];
+          x   <= upd_x[X_BITS*group +: X_BITS];
         end
       end
+
+      assign q_row[group][slot] = row;
+      assign q_err[group][slot] = err;
+      assign q_x[group][slot]   = x;
     end
 
     assign head_row[group] = q_row[group][q_read[group]];
@@ -191,6 +211,11 @@ module lms_engine
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      (count[group] != 2'd1) |-> (q_write[group] == q_read[group]));
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (count[group] == 2'd3) |-> 1'b0);
+    // An offer is high for one cycle, or the queue would take it again. Two offers meet only as
+    // beam 15 of one pass and beam 0 of the next, so an offer held high shows as one beam twice.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     upd_valid[group]
+                     |=> (!upd_valid[group] || (upd_beam[4*group +: 4] != $past(upd_beam[4*group +: 4]))));
   end
 
   // ROUND ROBIN
@@ -225,16 +250,49 @@ module lms_engine
   end
 
   // OPERANDS
-  // Each lane reads the lowest neighbors of op_x, so no phase select sits in front of the multipliers.
+  // take ends on the slowest path of the engine, too late for a gate's enable. The operand gates
+  // open on take_possible instead, a register that is set in every cycle before a take can come:
+  // a take needs gap 0, reached only from gap 1 or 0, and an offer that waited or arrived.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_possible <= 1'b0;
+    end else begin
+      take_possible <= ((|nonempty) || (|upd_valid)) && !gap[1];
+    end
+  end
+
+  logic operand_x_clk;
+  logic operand_clk;
+
+  clock_gate u_gate_operand_x (
+    .clk         (clk),
+    .enable      (take_possible || ph_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (operand_x_clk)
+  );
+
+  clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (take_possible || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  // Each lane reads the lowest neighbors of op_x, so no phase select sits in front of the multipliers.
+  always_ff @(posedge operand_x_clk) begin
     if (take) begin
-      op_x   <= head_x[take_group];
+      op_x <= head_x[take_group];
+    end else if (ph_valid && !stall) begin
+      op_x <= op_x >> (LANES * PIXEL_W);
+    end
+  end
+
+  always_ff @(posedge operand_clk) begin
+    if (take) begin
       op_tag <= {take_group, head_row[take_group], step_shift};
       for (int lane = 0; lane < LANES; lane++) begin
         op_err[lane] <= head_err[take_group];
       end
-    end else if (ph_valid && !stall) begin
-      op_x <= op_x >> (LANES * PIXEL_W);
     end
   end
 
@@ -390,15 +448,48 @@ module lms_engine
   assign stall   = b_valid && d_valid && !d_move;
   assign b_write = b_valid && !stall;
 
-  always_ff @(posedge clk) begin
-    if (b_write) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        d_quotient[LANES*b_index + lane] <= c_quotient[lane];
-        d_rest[LANES*b_index + lane]     <= c_rest[lane];
-        d_fits[LANES*b_index + lane]     <= c_fits[lane];
-        d_negative[LANES*b_index + lane] <= c_negative[lane];
+  // Each phase writes its own neighbors, so each has its own registers and gate.
+  for (genvar phase = 0; phase < PHASES; phase++) begin : g_product
+    logic                product_clk;
+    logic [STEP_Q_W-1:0] quotient [LANES];
+    logic [ROUND_W-1:0]  rest     [LANES];
+    logic [LANES-1:0]    fits;
+    logic [LANES-1:0]    negative;
+
+    clock_gate u_gate_product (
+      .clk         (clk),
+      .enable      ((b_valid && (b_index == 2'(phase))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      if (b_write && (b_index == 2'(phase))) begin
+        quotient <= c_quotient;
+        rest     <= c_rest;
+        fits     <= c_fits;
+        negative <= c_negative;
       end
     end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign d_quotient[LANES*phase + lane] = quotient[lane];
+      assign d_rest[LANES*phase + lane]     = rest[lane];
+      assign d_fits[LANES*phase + lane]     = fits[lane];
+      assign d_negative[LANES*phase + lane] = negative[lane];
+    end
+  end
+
+  logic tag_clk;
+
+  clock_gate u_gate_tag (
+    .clk         (clk),
+    .enable      ((b_valid && b_last) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (b_write && b_last) begin
       {d_pair, d_row, d_shift} <= b_tag;
     end
@@ -459,7 +550,26 @@ module lms_engine
     end
   end
 
+  // lms_pending is issue_valid with the pair decoded, kept as a register so that the dither and the
+  // slices' step buffers are gated straight from a flop.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lms_pending <= '0;
+    end else if (!issue_valid || issue_leave) begin
+      lms_pending <= (d_valid && d_move) ? (GROUPS'(1) << d_pair) : '0;
+    end
+  end
+
+  logic issue_clk;
+
+  clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (d_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (d_valid && d_move) begin
       issue_pair <= d_pair;
       lms_row    <= d_row;
@@ -484,13 +594,25 @@ module lms_engine
     end
 
     // D advances once for each update that is written, which is each one pushed to a slice.
-    always_ff @(posedge clk) begin
+    logic                dither_clk;
+    logic [DITHER_W-1:0] generator;
+
+    clock_gate u_gate_dither (
+      .clk         (clk),
+      .enable      (lms_pending[group] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (dither_clk)
+    );
+
+    always_ff @(posedge dither_clk) begin
       if (!rst_n) begin
-        dither[group] <= DITHER_W'(1);
+        generator <= DITHER_W'(1);
       end else if (lms_push[group]) begin
-        dither[group] <= dither_next[group];
+        generator <= dither_next[group];
       end
     end
+
+    assign dither[group] = generator;
   end
 
   // EVENTS
@@ -515,6 +637,10 @@ module lms_engine
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    (d_valid && d_move && issue_valid)
                    |-> (issue_leave && !(issue_push && (issue_pair == d_pair))));
+  // Every load of a gated group finds its gate open.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> take_possible);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   lms_pending == (issue_valid ? (GROUPS'(1) << issue_pair) : '0));
   // Lane results of one update arrive in phase order.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    (b_write && !b_last) |=> (b_valid && (b_index == $past(b_index) + 2'd1)));

@@ -4,9 +4,11 @@ module lms_slice
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // LMS OPERATION FROM THE ENGINE
   input  logic                   lms_push,         // loads the operation buffer, which must be free
+  input  logic                   lms_pending,      // registered, high in every cycle of lms_push
   input  logic [BANK_ADDR_W-1:0] lms_row,
   input  logic [2*HALF*(COEF_W+1)-1:0] lms_q,     // neighbor steps, lowest k in the low bits
   output logic                   lms_release,      // the buffer is free again
@@ -77,6 +79,34 @@ module lms_slice
   logic [ROW_BITS-1:0]    reg_row_new;
   logic [COEF_W:0]        read_word;
 
+  logic                   step_clk;
+  logic                   word_clk;
+  logic                   result_clk;
+
+  // CLOCK GATES
+  // Every enable is a register. The result register closes the slice's loop through the bank, so
+  // its gate opens on s1_valid, known a cycle ahead, and not on the write decoded from it.
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (lms_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (reg_req || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (s1_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // OPERATION BUFFER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,7 +128,7 @@ module lms_slice
   end
 
   // The negated step and its sign are kept ready, to keep them out of the loop below.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       lms_buf_row <= '0;
     end else if (lms_push) begin
@@ -106,7 +136,7 @@ module lms_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (lms_push) begin
       for (int neighbor = 0; neighbor < 2 * HALF; neighbor++) begin
         lms_step[neighbor]     <= lms_q[STEP_Q_W*neighbor +: STEP_Q_W];
@@ -139,7 +169,7 @@ module lms_slice
 
   // The register operation's word and tap are taken into the slice with the operation, so that
   // the wires from the register file end on registers. The inputs are held until reg_done.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (take_reg) begin
       reg_word     <= {^reg_wdata, reg_wdata};
       reg_word_tap <= reg_tap;
@@ -235,7 +265,7 @@ module lms_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (s1_valid && s1_writes) begin
       result <= (s1_kind == OP_LMS) ? lms_row_new : reg_row_new;
     end
@@ -245,18 +275,22 @@ module lms_slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_done     <= 1'b0;
-      reg_rdata    <= '0;
       shadow_write <= 1'b0;
       ev_applied   <= 1'b0;
     end else begin
       reg_done     <= s1_valid && (s1_kind != OP_LMS);
       shadow_write <= s1_valid && s1_writes;
       ev_applied   <= s1_valid && (s1_kind == OP_LMS);
-      if (s1_valid && (s1_kind == OP_REG_RD)) begin
-        reg_rdata <= read_word;
-      end else if (s1_valid) begin
-        reg_rdata <= '0;
-      end
+    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (s1_valid && (s1_kind == OP_REG_RD)) begin
+      reg_rdata <= read_word;
+    end else if (s1_valid) begin
+      reg_rdata <= '0;
     end
   end
 
@@ -265,6 +299,7 @@ module lms_slice
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lms_push |-> !lms_held);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lms_push |-> lms_pending);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    take_lms |-> ((state == BANK_EQUAL) || (state == BANK_NEWER)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sh_rd_next && sh_wr_next));

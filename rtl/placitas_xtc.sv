@@ -150,6 +150,7 @@ module placitas_xtc
 
   // LMS
   logic [GROUPS-1:0]             lms_push;
+  logic [GROUPS-1:0]             lms_pending;
   logic [BANK_ADDR_W-1:0]        lms_row;
   logic [Q_BITS-1:0]             lms_q;
   logic [GROUPS-1:0]             lms_release;
@@ -420,6 +421,7 @@ module placitas_xtc
   frame_ctrl u_frame_ctrl (
     .clk           (core_clk),
     .rst_n         (core_rst_tree_n),
+    .scan_en       (scan_en),
     .group_en      (group_en),
     .lms_en        (lms_en),
     .load_open     (load_open),
@@ -456,6 +458,7 @@ module placitas_xtc
   lms_engine u_lms_engine (
     .clk           (core_clk),
     .rst_n         (core_rst_tree_n),
+    .scan_en       (scan_en),
     .upd_valid     (upd_valid),
     .upd_beam      (upd_beam),
     .upd_zone      (upd_zone),
@@ -465,6 +468,7 @@ module placitas_xtc
     .state         (bank_state),
     .hold          (hold),
     .lms_push      (lms_push),
+    .lms_pending   (lms_pending),
     .lms_row       (lms_row),
     .lms_q         (lms_q),
     .lms_release   (lms_release),
@@ -486,6 +490,7 @@ module placitas_xtc
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_tree_n),
     .reg_rst_pin_n  (reg_rst_n),
+    .scan_en        (scan_en),
     .acc_start      (acc_start),
     .acc_we         (acc_we),
     .acc_addr       (acc_addr),
@@ -497,6 +502,7 @@ module placitas_xtc
   reg_file u_reg_file (
     .clk           (core_clk),
     .rst_n         (core_rst_tree_n),
+    .scan_en       (scan_en),
     .acc_start     (acc_start),
     .acc_we        (acc_we),
     .acc_addr      (acc_addr),
@@ -542,6 +548,7 @@ module placitas_xtc
   bank_ctrl u_bank_ctrl0 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .active_next  (active_next),
     .pass_rd_next (pass_rd_next),
     .copy_rd_next (copy_rd_next),
@@ -573,7 +580,9 @@ module placitas_xtc
   lms_slice u_slice0 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .lms_push     (lms_push[0]),
+    .lms_pending  (lms_pending[0]),
     .lms_row      (lms_row),
     .lms_q        (lms_q),
     .lms_release  (lms_release[0]),
@@ -598,27 +607,30 @@ module placitas_xtc
   );
 
   coef_bank u_bank0_a (
-    .clk   (core_clk),
-    .ce    (bank_a_ce[0]),
-    .we    (bank_a_we[0]),
-    .addr  (bank_a_addr[0]),
-    .wdata (bank_a_wdata[0]),
-    .rdata (bank_a_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_a_ce[0]),
+    .we      (bank_a_we[0]),
+    .addr    (bank_a_addr[0]),
+    .wdata   (bank_a_wdata[0]),
+    .rdata   (bank_a_rdata[0])
   );
 
   coef_bank u_bank0_b (
-    .clk   (core_clk),
-    .ce    (bank_b_ce[0]),
-    .we    (bank_b_we[0]),
-    .addr  (bank_b_addr[0]),
-    .wdata (bank_b_wdata[0]),
-    .rdata (bank_b_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_b_ce[0]),
+    .we      (bank_b_we[0]),
+    .addr    (bank_b_addr[0]),
+    .wdata   (bank_b_wdata[0]),
+    .rdata   (bank_b_rdata[0])
   );
 
   // PAIR 1
   bank_ctrl u_bank_ctrl1 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .active_next  (active_next),
     .pass_rd_next (pass_rd_next),
     .copy_rd_next (copy_rd_next),
@@ -650,7 +662,9 @@ module placitas_xtc
   lms_slice u_slice1 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .lms_push     (lms_push[1]),
+    .lms_pending  (lms_pending[1]),
     .lms_row      (lms_row),
     .lms_q        (lms_q),
     .lms_release  (lms_release[1]),
@@ -675,27 +689,30 @@ module placitas_xtc
   );
 
   coef_bank u_bank1_a (
-    .clk   (core_clk),
-    .ce    (bank_a_ce[1]),
-    .we    (bank_a_we[1]),
-    .addr  (bank_a_addr[1]),
-    .wdata (bank_a_wdata[1]),
-    .rdata (bank_a_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_a_ce[1]),
+    .we      (bank_a_we[1]),
+    .addr    (bank_a_addr[1]),
+    .wdata   (bank_a_wdata[1]),
+    .rdata   (bank_a_rdata[1])
   );
 
   coef_bank u_bank1_b (
-    .clk   (core_clk),
-    .ce    (bank_b_ce[1]),
-    .we    (bank_b_we[1]),
-    .addr  (bank_b_addr[1]),
-    .wdata (bank_b_wdata[1]),
-    .rdata (bank_b_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_b_ce[1]),
+    .we      (bank_b_we[1]),
+    .addr    (bank_b_addr[1]),
+    .wdata   (bank_b_wdata[1]),
+    .rdata   (bank_b_rdata[1])
   );
 
   // PAIR 2
   bank_ctrl u_bank_ctrl2 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .active_next  (active_next),
     .pass_rd_next (pass_rd_next),
     .copy_rd_next (copy_rd_next),
@@ -727,7 +744,9 @@ module placitas_xtc
   lms_slice u_slice2 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .lms_push     (lms_push[2]),
+    .lms_pending  (lms_pending[2]),
     .lms_row      (lms_row),
     .lms_q        (lms_q),
     .lms_release  (lms_release[2]),
@@ -752,27 +771,30 @@ module placitas_xtc
   );
 
   coef_bank u_bank2_a (
-    .clk   (core_clk),
-    .ce    (bank_a_ce[2]),
-    .we    (bank_a_we[2]),
-    .addr  (bank_a_addr[2]),
-    .wdata (bank_a_wdata[2]),
-    .rdata (bank_a_rdata[2])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_a_ce[2]),
+    .we      (bank_a_we[2]),
+    .addr    (bank_a_addr[2]),
+    .wdata   (bank_a_wdata[2]),
+    .rdata   (bank_a_rdata[2])
   );
 
   coef_bank u_bank2_b (
-    .clk   (core_clk),
-    .ce    (bank_b_ce[2]),
-    .we    (bank_b_we[2]),
-    .addr  (bank_b_addr[2]),
-    .wdata (bank_b_wdata[2]),
-    .rdata (bank_b_rdata[2])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_b_ce[2]),
+    .we      (bank_b_we[2]),
+    .addr    (bank_b_addr[2]),
+    .wdata   (bank_b_wdata[2]),
+    .rdata   (bank_b_rdata[2])
   );
 
   // PAIR 3
   bank_ctrl u_bank_ctrl3 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .active_next  (active_next),
     .pass_rd_next (pass_rd_next),
     .copy_rd_next (copy_rd_next),
@@ -804,7 +826,9 @@ module placitas_xtc
   lms_slice u_slice3 (
     .clk          (core_clk),
     .rst_n        (core_rst_tree_n),
+    .scan_en      (scan_en),
     .lms_push     (lms_push[3]),
+    .lms_pending  (lms_pending[3]),
     .lms_row      (lms_row),
     .lms_q        (lms_q),
     .lms_release  (lms_release[3]),
@@ -829,21 +853,23 @@ module placitas_xtc
   );
 
   coef_bank u_bank3_a (
-    .clk   (core_clk),
-    .ce    (bank_a_ce[3]),
-    .we    (bank_a_we[3]),
-    .addr  (bank_a_addr[3]),
-    .wdata (bank_a_wdata[3]),
-    .rdata (bank_a_rdata[3])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_a_ce[3]),
+    .we      (bank_a_we[3]),
+    .addr    (bank_a_addr[3]),
+    .wdata   (bank_a_wdata[3]),
+    .rdata   (bank_a_rdata[3])
   );
 
   coef_bank u_bank3_b (
-    .clk   (core_clk),
-    .ce    (bank_b_ce[3]),
-    .we    (bank_b_we[3]),
-    .addr  (bank_b_addr[3]),
-    .wdata (bank_b_wdata[3]),
-    .rdata (bank_b_rdata[3])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_b_ce[3]),
+    .we      (bank_b_we[3]),
+    .addr    (bank_b_addr[3]),
+    .wdata   (bank_b_wdata[3]),
+    .rdata   (bank_b_rdata[3])
   );
 
   // PIXEL STREAMS

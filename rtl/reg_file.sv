@@ -4,6 +4,7 @@ module reg_file
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // ACCESS FROM THE REGISTER PORT
   input  logic                       acc_start,      // pulse, the other inputs held until acc_done
@@ -94,6 +95,8 @@ module reg_file
   logic [CNT_W-1:0]    parity_errs;
   logic [CNT_W-1:0]    swaps;
 
+  logic                start_clk;
+
   // DECODE
   assign is_coef = acc_addr[15];
   assign is_dark = (acc_addr[15:6] == 10'h004);
@@ -113,8 +116,17 @@ module reg_file
     endcase
   end
 
+  // ACCESS START
+  // Control and the fields of an indirect access load only when an access starts.
+  clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      ((acc_start && (access == ST_IDLE)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
   // CONTROL REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (!rst_n) begin
       group_en   <= '0;
       lms_en     <= 1'b0;
@@ -185,23 +197,42 @@ module reg_file
   assign coef_busy = ((access == ST_COEF_SLICE) && (coef_we ? write_ok : (state != BANK_RESTORE)))
                      || (access == ST_COEF_ACTIVE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (!rst_n) begin
-      access      <= ST_IDLE;
       group       <= '0;
       role_active <= 1'b0;
-      acc_done    <= 1'b0;
-      acc_rdata   <= '0;
-      pcfg_start  <= '0;
       pcfg_we     <= 1'b0;
       pcfg_beam   <= '0;
       pcfg_wdata  <= '0;
-      coef_req    <= '0;
-      act_req     <= '0;
       coef_we     <= 1'b0;
       coef_row    <= '0;
       coef_tap    <= '0;
       coef_wdata  <= '0;
+    end else if (acc_start && (access == ST_IDLE)) begin
+      if (is_coef) begin
+        group       <= acc_addr[13:12];
+        role_active <= acc_addr[14];
+        coef_we     <= acc_we;
+        coef_row    <= acc_addr[11:4];
+        coef_tap    <= acc_addr[3:0];
+        coef_wdata  <= acc_wdata[COEF_W-1:0];
+      end else if (is_dark) begin
+        group      <= acc_addr[5:4];
+        pcfg_we    <= acc_we;
+        pcfg_beam  <= acc_addr[3:0];
+        pcfg_wdata <= acc_wdata[SAMPLE_W-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access     <= ST_IDLE;
+      acc_done   <= 1'b0;
+      acc_rdata  <= '0;
+      pcfg_start <= '0;
+      coef_req   <= '0;
+      act_req    <= '0;
     end else begin
       acc_done   <= 1'b0;
       pcfg_start <= '0;
@@ -210,19 +241,9 @@ module reg_file
         ST_IDLE: begin
           if (acc_start) begin
             if (is_coef) begin
-              access      <= ST_COEF;
-              group       <= acc_addr[13:12];
-              role_active <= acc_addr[14];
-              coef_we     <= acc_we;
-              coef_row    <= acc_addr[11:4];
-              coef_tap    <= acc_addr[3:0];
-              coef_wdata  <= acc_wdata[COEF_W-1:0];
+              access <= ST_COEF;
             end else if (is_dark) begin
-              access     <= ST_DARK;
-              group      <= acc_addr[5:4];
-              pcfg_we    <= acc_we;
-              pcfg_beam  <= acc_addr[3:0];
-              pcfg_wdata <= acc_wdata[SAMPLE_W-1:0];
+              access <= ST_DARK;
             end else begin
               acc_done  <= 1'b1;
               acc_rdata <= acc_we ? 32'd0 : simple_rdata;
@@ -290,6 +311,11 @@ module reg_file
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) acc_start |-> (access == ST_IDLE));
+  // A dark-offset access starts on a single-cycle pcfg_start, and a held one would start another.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(pcfg_start));
+  for (genvar part = 0; part < GROUPS; part++) begin : g_start_checks
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pcfg_start[part] |=> !pcfg_start[part]);
+  end
   // One pcfg_done for each pcfg_start, for the group that was asked
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    (|pcfg_done) |-> ((access == ST_DARK_BUSY) && (pcfg_done == (GROUPS'(1) << group))));

@@ -17,6 +17,7 @@ module reg_port
   input  logic        core_clk,
   input  logic        core_rst_n,        // core reset tree
   input  logic        reg_rst_pin_n,     // reg reset pin, synchronized here into core_clk
+  input  logic        scan_en,
   output logic        acc_start,
   output logic        acc_we,
   output logic [15:0] acc_addr,
@@ -57,6 +58,10 @@ module reg_port
   logic        drain;
   logic        ack_level;
   logic [31:0] rdata_hold;
+  logic        take_request;     // the access is handed to the register file
+  logic        take_rdata;
+  logic        request_clk;
+  logic        rdata_clk;
 
   // RESETS SEEN ACROSS
   reset_sync u_core_rst_reg (
@@ -152,16 +157,15 @@ module reg_port
   // CORE SIDE
   // A reg reset drops the acknowledge at once. An access already handed to the register file
   // still runs to its end, but its acknowledge is not given.
+  assign take_request = (core_state == C_IDLE) && req_seen && reg_up && !ack_level;
+  assign take_rdata   = (core_state == C_BUSY) && acc_done;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_state <= C_IDLE;
       drain      <= 1'b0;
       ack_level  <= 1'b0;
-      rdata_hold <= '0;
       acc_start  <= 1'b0;
-      acc_we     <= 1'b0;
-      acc_addr   <= '0;
-      acc_wdata  <= '0;
     end else begin
       acc_start <= 1'b0;
 
@@ -169,17 +173,13 @@ module reg_port
         C_IDLE: begin
           if (req_seen && reg_up && !ack_level) begin
             acc_start  <= 1'b1;
-            acc_we     <= hold_we;
-            acc_addr   <= hold_addr;
-            acc_wdata  <= hold_wdata;
             core_state <= C_BUSY;
           end
         end
 
         C_BUSY: begin
           if (acc_done) begin
-            rdata_hold <= acc_rdata;
-            drain      <= 1'b0;
+            drain <= 1'b0;
             if (reg_up && !drain) begin
               ack_level  <= 1'b1;
               core_state <= C_ACK;
@@ -202,6 +202,41 @@ module reg_port
           core_state <= C_IDLE;
         end
       endcase
+    end
+  end
+
+  // The held request and the returned data load once an access, so each has its own gate.
+  clock_gate u_gate_request (
+    .clk         (core_clk),
+    .enable      (take_request || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  clock_gate u_gate_rdata (
+    .clk         (core_clk),
+    .enable      (take_rdata || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!core_rst_n) begin
+      acc_we    <= 1'b0;
+      acc_addr  <= '0;
+      acc_wdata <= '0;
+    end else if (take_request) begin
+      acc_we    <= hold_we;
+      acc_addr  <= hold_addr;
+      acc_wdata <= hold_wdata;
+    end
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    if (!core_rst_n) begin
+      rdata_hold <= '0;
+    end else if (take_rdata) begin
+      rdata_hold <= acc_rdata;
     end
   end
 
