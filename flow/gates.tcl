@@ -157,3 +157,27 @@ proc pad_gate_branches {clock scene reference tolerance pad_cells settle} {
   puts "Gate pads $pads"
   return $pads
 }
+
+# The placer puts a gate by its enable, since clock nets don't pull. Before
+# the tree each gate moves to the middle of the pins that it clocks, and the
+# caller legalizes.
+proc place_gates_at_sinks {} {
+  foreach gate [clock_gates] {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[gate_output $gate] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} continue
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+    if {!$count} continue
+    set width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {round($x / $count - $width / 2)}] [expr {round($y / $count)}]
+    $gate setPlacementStatus PLACED
+  }
+  puts "Gates placed at their pins: [llength [clock_gates]]"
+}

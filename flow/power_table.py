@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|capture_clock_buf|pix_root_delay|core_clk_pad|banks_clock_"
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|capture_clock_buf|pix_root_delay|core_root_delay|core_clk_pad|banks_clock_|gate_pad"
                          r"|[a-z0-9_]+_clock_(tap|root|pad)|gate_buf)")
 KINDS = ["clock tree", "clock gates", "flip-flops", "logic", "banks", "partitions"]
 

@@ -33,6 +33,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 detailed_placement
 
+# GATES
+place_gates_at_sinks
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TREES
 # Both trees are balanced, to the one arrival that the port budgets count
 # from. CTS_ARGS carries the router's own bounds on skew.

@@ -36,6 +36,11 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 
+# GATES
+place_gates_at_sinks
+detailed_placement
+estimate_parasitics -placement
+
 # SCHEDULED PINS
 # The pins of the skew schedule are taken off the tree before it is built
 # and hung back on it afterwards at their offset. A pin behind a clock gate
@@ -68,6 +73,15 @@ if {[llength $gated_nets]} {
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -clk_nets $tree_nets {*}$cts_args
 report_cts
 buffer_gate_outputs $GATE_BUFFER
+
+# ROOT DELAY
+set core_net [[$block findBTerm core_clk] getNet]
+foreach cell $CORE_ROOT_DELAY {
+  set loads [get_pins -of_objects [get_nets [$core_net getName]] -filter "direction == input"]
+  insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name core_root_delay -net_name core_root
+}
+puts "Root delay: [llength $CORE_ROOT_DELAY] buffers"
+
 set settle_placed {detailed_placement; estimate_parasitics -placement}
 eval $settle_placed
 
@@ -204,7 +218,9 @@ dict for {group pins} $scheduled {
       set best [list [$driver getNet] $trial]
     }
   }
-  if {$best eq ""} { error "$group: no clock net brings it to $offset ps" }
+  if {$best eq ""} {
+    error [format "%s: no clock net brings it to %s ps, %+.1f ps from the port" $group $offset $start]
+  }
   set fed [lindex $best 0]
   feed $root $fed
   if {$fed ne [[$tap findITerm Y] getNet]} {

@@ -104,6 +104,9 @@ set MAX_FANOUT 32
 
 # TIMING
 set CLOCK_WIRE_LAYER M5
+# The banks' gates and their buffers lengthen the bank group's tree, so the
+# register tree's root is delayed to keep the group's offset in reach
+set CORE_ROOT_DELAY {BUFx4_ASAP7_75t_R}
 set REPORT_PATHS {
   {bank_read {-from [get_cells -filter "ref_name == fakeram_256x128" *] -to [get_pins u_part*/row_data*]}}
   {lms_loop  {-from [get_cells -filter "ref_name == fakeram_256x128" *] -to [get_cells u_slice*]}}
