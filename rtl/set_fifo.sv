@@ -15,7 +15,10 @@ module set_fifo
   input  logic                      set_pop,
   output logic                      set_ready,
   output logic                      set_sof,
-  output logic [PIXEL_W*BEAMS-1:0]  head_pixels
+  output logic [PIXEL_W*BEAMS-1:0]  head_pixels,
+
+  // SCAN
+  input  logic                      scan_en
 );
 
   localparam int DEPTH = 4;
@@ -50,9 +53,25 @@ module set_fifo
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (set_write) begin
-      entries[write_bin[1:0]] <= set_data;
+  // ENTRIES
+  // Each entry has a gate of its own, open only in the cycle that writes it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = set_write && (write_bin[1:0] == 2'(entry));
+
+    clock_gate u_gate_entry (
+      .clk         (pix_clk),
+      .enable      (entry_write || !write_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entries[entry] <= set_data;
+      end
     end
   end
 

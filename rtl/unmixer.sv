@@ -9,7 +9,8 @@ module unmixer
   input  logic                     operand_valid,
   output logic [OUT_W-1:0]         px_data,
   output logic                     px_valid,
-  output logic                     sts_parity
+  output logic                     sts_parity,
+  input  logic                     scan_en
 );
 
   localparam int SUM_W   = COEF_W + PIXEL_W + $clog2(TAPS);
@@ -70,6 +71,7 @@ module unmixer
   logic                         product_valid;
   logic                         sum_valid;
   logic                         round_valid;
+  logic                         output_clk;
 
   // ROW REGISTER
   always_ff @(posedge core_clk) begin
@@ -207,15 +209,35 @@ module unmixer
       product_valid <= 1'b0;
       sum_valid     <= 1'b0;
       round_valid   <= 1'b0;
-      px_valid      <= 1'b0;
-      px_data       <= '0;
     end else begin
       product_valid <= operand_valid;
       sum_valid     <= product_valid;
       round_valid   <= sum_valid;
-      px_valid      <= round_valid;
-      px_data       <= round_valid ? saturated : '0;
     end
   end
+
+  // OUTPUT REGISTERS
+  // These load zeros in the cycle after the last pixel of a pass, so their gate stays open for that
+  // cycle as well.
+  clock_gate u_gate_output (
+    .clk         (core_clk),
+    .enable      (round_valid || px_valid || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!core_rst_n) begin
+      px_valid <= 1'b0;
+      px_data  <= '0;
+    end else begin
+      px_valid <= round_valid;
+      px_data  <= round_valid ? saturated : '0;
+    end
+  end
+
+  // CHECKS
+  // The closed output gate holds zeros between passes.
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !px_valid |-> px_data == '0);
 
 endmodule

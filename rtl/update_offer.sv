@@ -4,6 +4,7 @@ module update_offer
 (
   input  logic                       core_clk,
   input  logic                       core_rst_n,
+  input  logic                       set_clk,       // core_clk while set_start or reset
 
   // PASS
   input  logic                       set_start,
@@ -23,7 +24,10 @@ module update_offer
   output logic [3:0]                 upd_beam,
   output logic [3:0]                 upd_zone,
   output logic [ERR_W-1:0]           upd_err,
-  output logic [2*HALO_BITS-1:0]     upd_x
+  output logic [2*HALO_BITS-1:0]     upd_x,
+
+  // SCAN
+  input  logic                       scan_en
 );
 
   localparam int UNMIX_STAGES = 4;
@@ -50,6 +54,12 @@ module update_offer
   logic [UNMIX_STAGES:0]  slot_delay;
   logic [ERR_W-1:0]       error;
 
+  logic                   offer_chosen;
+  logic                   choice_clk;
+  logic                   neighbor_clk;
+  logic                   error_clk;
+  logic                   offer_clk;
+
   // PASS CAPTURE
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -59,7 +69,7 @@ module update_offer
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge set_clk) begin
     if (set_start) begin
       blank     <= set_blank;
       pass_zone <= set_zone;
@@ -88,20 +98,28 @@ module update_offer
     end
   end
 
-  assign chosen_beam = (|blank_above) ? first_above : first_any;
+  assign chosen_beam  = (|blank_above) ? first_above : first_any;
+  assign offer_chosen = learn_pass && (|blank);
 
-  always_ff @(posedge core_clk) begin
+  clock_gate u_gate_choice (
+    .clk         (core_clk),
+    .enable      (offer_chosen || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
     if (!core_rst_n) begin
       pointer <= 4'd15;
       slot    <= 1'b0;
-    end else if (learn_pass && (|blank)) begin
+    end else if (offer_chosen) begin
       pointer <= chosen_beam;
       slot    <= !slot;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (learn_pass && (|blank)) begin
+  always_ff @(posedge choice_clk) begin
+    if (offer_chosen) begin
       slot_beam[slot] <= chosen_beam;
       slot_zone[slot] <= pass_zone;
     end
@@ -111,15 +129,15 @@ module update_offer
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       armed <= 1'b0;
-    end else if (learn_pass && (|blank)) begin
+    end else if (offer_chosen) begin
       armed <= 1'b1;
     end else if (operand_match) begin
       armed <= 1'b0;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (learn_pass && (|blank)) begin
+  always_ff @(posedge choice_clk) begin
+    if (offer_chosen) begin
       armed_beam <= chosen_beam;
       armed_slot <= slot;
     end
@@ -127,7 +145,14 @@ module update_offer
 
   assign operand_match = armed && operand_valid && (operand_beam == armed_beam);
 
-  always_ff @(posedge core_clk) begin
+  clock_gate u_gate_neighbors (
+    .clk         (core_clk),
+    .enable      (operand_match || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (neighbor_clk)
+  );
+
+  always_ff @(posedge neighbor_clk) begin
     if (operand_match) begin
       slot_x[armed_slot] <= neighbors;
     end
@@ -147,14 +172,30 @@ module update_offer
     slot_delay <= {slot_delay[UNMIX_STAGES-1:0], armed_slot};
   end
 
-  always_ff @(posedge core_clk) begin
+  clock_gate u_gate_error (
+    .clk         (core_clk),
+    .enable      (match_delay[UNMIX_STAGES-1] || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (match_delay[UNMIX_STAGES-1]) begin
       error <= px_data;
     end
   end
 
   // OFFER
-  always_ff @(posedge core_clk) begin
+  // The offer registers load zeros in the cycle after an offer, so their gate stays open for that
+  // cycle as well.
+  clock_gate u_gate_offer (
+    .clk         (core_clk),
+    .enable      (match_delay[UNMIX_STAGES] || upd_valid || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
     if (!core_rst_n) begin
       upd_valid <= 1'b0;
       upd_beam  <= '0;
@@ -179,6 +220,15 @@ module update_offer
   // CHECKS
   // The beam of an offer reaches the operand registers before the next pass arms another.
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
-                   !(learn_pass && (|blank) && armed && !operand_match));
+                   !(offer_chosen && armed && !operand_match));
+
+  // Each offer is valid for one cycle, because the LMS engine queues one offer for every cycle of
+  // upd_valid. upd_valid stays high into a second cycle only when the next offer follows at once
+  // (the last beam of one pass and the first beam of the next). Between offers every field is zero,
+  // which is what the closed offer gate holds.
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+                   (upd_valid && !match_delay[UNMIX_STAGES]) |=> !upd_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+                   !upd_valid |-> (upd_beam == '0 && upd_zone == '0 && upd_err == '0 && upd_x == '0));
 
 endmodule

@@ -4,6 +4,7 @@ module window
 (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        set_clk,     // core_clk while set_start or reset
 
   // PASS CONTROL
   input  logic                        set_start,
@@ -32,7 +33,7 @@ module window
   logic                     pass_live;
 
   // SET REGISTER
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge set_clk) begin
     if (!core_rst_n) begin
       set_pixels <= '0;
     end else if (set_start) begin

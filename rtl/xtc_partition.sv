@@ -86,6 +86,7 @@ module xtc_partition
   logic [2*HALO_BITS-1:0]         neighbors;
   logic                           operand_valid;
   logic [3:0]                     operand_beam;
+  logic                           set_clk;
 
   // RESETS
   reset_sync u_pix_reset (
@@ -157,7 +158,8 @@ module xtc_partition
     .set_pop     (set_pop),
     .set_ready   (set_ready),
     .set_sof     (set_sof),
-    .head_pixels (head_pixels)
+    .head_pixels (head_pixels),
+    .scan_en     (scan_en)
   );
 
   part_config u_part_config (
@@ -174,13 +176,24 @@ module xtc_partition
     .pix_clk     (pix_clk),
     .pix_rst_n   (pix_rst_sync_n),
     .enable_pix  (enable_pix),
-    .offsets     (offsets)
+    .offsets     (offsets),
+    .scan_en     (scan_en)
   );
 
   // CORE DOMAIN
+  // The set register and the pass's blank mask and zone load only at set_start, so the window and
+  // the offer share one gate.
+  clock_gate u_gate_set (
+    .clk         (core_clk),
+    .enable      (set_start || !core_rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
   window u_window (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
+    .set_clk       (set_clk),
     .set_start     (set_start),
     .set_pop       (set_pop),
     .head_pixels   (head_pixels),
@@ -201,7 +214,8 @@ module xtc_partition
     .operand_valid (operand_valid),
     .px_data       (px_data),
     .px_valid      (px_valid),
-    .sts_parity    (sts_parity)
+    .sts_parity    (sts_parity),
+    .scan_en       (scan_en)
   );
 
   assign neighbors = {taps[PIXEL_W*TAPS-1 -: HALO_BITS], taps[HALO_BITS-1:0]};
@@ -209,6 +223,7 @@ module xtc_partition
   update_offer u_update_offer (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
+    .set_clk       (set_clk),
     .set_start     (set_start),
     .set_pop       (set_pop),
     .set_learn     (set_learn),
@@ -222,7 +237,8 @@ module xtc_partition
     .upd_beam      (upd_beam),
     .upd_zone      (upd_zone),
     .upd_err       (upd_err),
-    .upd_x         (upd_x)
+    .upd_x         (upd_x),
+    .scan_en       (scan_en)
   );
 
   // SCAN
@@ -230,6 +246,6 @@ module xtc_partition
   logic unused_scan;
 
   assign scan_out    = '0;
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
 
 endmodule
