@@ -46,6 +46,24 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# Flops behind one clock gate stay together on a chain, in the order in
+# which the serpentine first meets them, so that neighbours on a chain share
+# a branch of the tree and shift paths need few hold buffers
+proc gated_order {insts} {
+  set rank {}
+  set keyed {}
+  foreach inst $insts {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set gate ""
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [[$driver getInst] getName]
+    }
+    if {![dict exists $rank $gate]} { dict set rank $gate [dict size $rank] }
+    lappend keyed [list [dict get $rank $gate] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
 proc chain_flops {clock edge} {
   set flops {}
   foreach inst [all_registers -cells -${edge}_clock $clock] {
@@ -57,7 +75,7 @@ proc chain_flops {clock edge} {
 set chained 0
 foreach group [lsort -unique [dict values $SCAN_CHAINS]] {
   set chains [dict keys [dict filter $SCAN_CHAINS value $group]]
-  set order [serpentine [chain_flops {*}$group]]
+  set order [gated_order [serpentine [chain_flops {*}$group]]]
   set count [llength $order]
   set part 0
   foreach chain $chains {

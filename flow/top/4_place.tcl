@@ -79,6 +79,28 @@ proc snake_order {insts band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Flops behind one clock gate stay together on a chain, in the order in
+# which the snake first meets them, so that neighbours on a chain share a
+# branch of the tree and shift paths need few hold buffers
+proc gate_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc gated_order {insts band} {
+  set rank {}
+  set keyed {}
+  foreach inst [snake_order $insts $band] {
+    set gate [gate_of $inst]
+    if {![dict exists $rank $gate]} { dict set rank $gate [dict size $rank] }
+    lappend keyed [list [dict get $rank $gate] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
@@ -98,7 +120,7 @@ dict for {clock members} $flops {
 }
 dict for {clock indexes} $chains {
   if {![dict exists $flops $clock]} { error "no scan flops on $clock" }
-  set ordered [snake_order [dict get $flops $clock] $SCAN_BAND]
+  set ordered [gated_order [dict get $flops $clock] $SCAN_BAND]
   set share [expr {int(ceil(double([llength $ordered]) / [llength $indexes]))}]
   set start 0
   foreach index $indexes {
