@@ -68,11 +68,16 @@ module set_fifo
       .gated_clk   (entry_clk)
     );
 
+    // A word of its own in each entry, since one array under four clocks reads as a memory
+    logic [SET_BITS-1:0] word;
+
     always_ff @(posedge entry_clk) begin
       if (entry_write) begin
-        entries[entry] <= set_data;
+        word <= set_data;
       end
     end
+
+    assign entries[entry] = word;
   end
 
   for (genvar bit_index = 0; bit_index < PTR_W; bit_index++) begin : g_read_sync

@@ -124,7 +124,7 @@ reason = "core reset, synchronized once more into pix_clk for the pix side of th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_set_fifo.entries"]
+from = ["u_set_fifo.g_entry*.word"]
 to = ["u_set_fifo.set_sof", "u_window.set_pixels"]
 reason = "FIFO words, read in core_clk only below the synchronized write pointer"
 
