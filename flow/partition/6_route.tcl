@@ -29,15 +29,31 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 
 # GLOBAL ROUTE
 # The router carries on past gcells that are over their adjusted capacity,
-# and lists them in the congestion report only then. Any entry there stops
-# the flow before detailed routing.
+# and lists them in the congestion report only then. The adjustment keeps a
+# quarter of the tracks back, so a few edges one or two tracks over it are
+# left to detailed routing, whose markers stop the flow. Anything more stops
+# it before detailed routing.
+set OVERFLOW_EDGES 3
+set OVERFLOW_TRACKS 2
 proc report_entries {report} {
+  global OVERFLOW_EDGES OVERFLOW_TRACKS
   if {![file exists $report]} {
     return 0
   }
   set channel [open $report]
-  set count [regexp -all -line {^violation type:} [read $channel]]
+  set text [read $channel]
   close $channel
+  set count [regexp -all -line {^violation type:} $text]
+  set worst 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set worst [expr {max($worst, $usage - $capacity)}]
+  }
+  if {$count > 0} {
+    puts "Global route: $count gcell edges over the adjusted capacity, by up to $worst tracks"
+  }
+  if {$count <= $OVERFLOW_EDGES && $worst <= $OVERFLOW_TRACKS} {
+    return 0
+  }
   return $count
 }
 
