@@ -11,8 +11,10 @@ PARTITION_LIB ?= build/xtc_partition/views/xtc_partition_ss.lib
 PARTITION_FAST_LIB ?= build/xtc_partition/views/xtc_partition_ff.lib
 PARTITION_GDS ?= build/xtc_partition/final.gds
 
-# laypnr's tree builder spends skew on data paths unless -max_skew bounds it
-TOP_CTS_ARGS := -max_skew 40
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. With the gated
+# trees, double spacing on half of the levels took 201 clock nets (9,000 um) into the crowded
+# channels between the bank pairs, so only the roots get it
+TOP_CTS_ARGS := -max_skew 40 -apply_ndr root_only
 
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
   SYNTH_NETLIST_FILES=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) SDC_SHIFT_FILE=$(TOP_SHIFT_SDC) \
