@@ -147,6 +147,16 @@ module lms_engine
   // OFFER QUEUES
   // An offer that meets a full queue is dropped, unless the same cycle takes from that queue. Each
   // queue is a ring of two slots, so that an offer is written once and never moves.
+  // One gate serves every slot. Gates of their own spread eight clock trees over the same rows.
+  logic queue_clk;
+
+  clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      ((|upd_valid) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_queue
     logic [BANK_ADDR_W-1:0] in_row;
     logic                   push;
@@ -174,21 +184,12 @@ module lms_engine
     end
 
     // A full queue that pops writes the slot that is taken in the same cycle.
-    // Each slot has its own gate, so each keeps its registers in its own block.
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      logic                   slot_clk;
       logic [BANK_ADDR_W-1:0] row;
       logic [ERR_W-1:0]       err;
       logic [X_BITS-1:0]      x;
 
-      clock_gate u_gate_slot (
-        .clk         (clk),
-        .enable      ((upd_valid[group] && (q_write[group] == 1'(slot))) || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
+      always_ff @(posedge queue_clk) begin
         if (push && (q_write[group] == 1'(slot))) begin
           row <= in_row;
           err <= upd_err[ERR_W*group +: ERR_W];
@@ -448,20 +449,21 @@ module lms_engine
   assign stall   = b_valid && d_valid && !d_move;
   assign b_write = b_valid && !stall;
 
-  // Each phase writes its own neighbors, so each has its own registers and gate.
+  // Each phase writes its own neighbors, so each has its own registers, all behind one gate.
+  logic product_clk;
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (b_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_product
-    logic                product_clk;
     logic [STEP_Q_W-1:0] quotient [LANES];
     logic [ROUND_W-1:0]  rest     [LANES];
     logic [LANES-1:0]    fits;
     logic [LANES-1:0]    negative;
-
-    clock_gate u_gate_product (
-      .clk         (clk),
-      .enable      ((b_valid && (b_index == 2'(phase))) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (product_clk)
-    );
 
     always_ff @(posedge product_clk) begin
       if (b_write && (b_index == 2'(phase))) begin
@@ -579,6 +581,15 @@ module lms_engine
     end
   end
 
+  logic dither_clk;
+
+  clock_gate u_gate_dither (
+    .clk         (clk),
+    .enable      ((|lms_pending) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dither_clk)
+  );
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_issue
     assign lms_push[group]    = issue_push && (issue_pair == 2'(group));
     assign dither_next[group] = {dither[group][DITHER_W-2:0], dither[group][DITHER_W-1] ^ dither[group][2]};
@@ -594,15 +605,7 @@ module lms_engine
     end
 
     // D advances once for each update that is written, which is each one pushed to a slice.
-    logic                dither_clk;
     logic [DITHER_W-1:0] generator;
-
-    clock_gate u_gate_dither (
-      .clk         (clk),
-      .enable      (lms_pending[group] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (dither_clk)
-    );
 
     always_ff @(posedge dither_clk) begin
       if (!rst_n) begin

@@ -41,23 +41,10 @@ module duty_count #(
 endmodule
 
 // LMS ENGINE
-// Queue slots, one gate each
-bind placitas_xtc duty_count #("lms_queue0_slot0", 158) u_duty_queue0_slot0 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[0].push && (u_lms_engine.q_write[0] == 1'b0), upd_valid[0] && (u_lms_engine.q_write[0] == 1'b0), 1'b0);
-bind placitas_xtc duty_count #("lms_queue0_slot1", 158) u_duty_queue0_slot1 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[0].push && (u_lms_engine.q_write[0] == 1'b1), upd_valid[0] && (u_lms_engine.q_write[0] == 1'b1), 1'b0);
-bind placitas_xtc duty_count #("lms_queue1_slot0", 158) u_duty_queue1_slot0 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[1].push && (u_lms_engine.q_write[1] == 1'b0), upd_valid[1] && (u_lms_engine.q_write[1] == 1'b0), 1'b0);
-bind placitas_xtc duty_count #("lms_queue1_slot1", 158) u_duty_queue1_slot1 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[1].push && (u_lms_engine.q_write[1] == 1'b1), upd_valid[1] && (u_lms_engine.q_write[1] == 1'b1), 1'b0);
-bind placitas_xtc duty_count #("lms_queue2_slot0", 158) u_duty_queue2_slot0 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[2].push && (u_lms_engine.q_write[2] == 1'b0), upd_valid[2] && (u_lms_engine.q_write[2] == 1'b0), 1'b0);
-bind placitas_xtc duty_count #("lms_queue2_slot1", 158) u_duty_queue2_slot1 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[2].push && (u_lms_engine.q_write[2] == 1'b1), upd_valid[2] && (u_lms_engine.q_write[2] == 1'b1), 1'b0);
-bind placitas_xtc duty_count #("lms_queue3_slot0", 158) u_duty_queue3_slot0 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[3].push && (u_lms_engine.q_write[3] == 1'b0), upd_valid[3] && (u_lms_engine.q_write[3] == 1'b0), 1'b0);
-bind placitas_xtc duty_count #("lms_queue3_slot1", 158) u_duty_queue3_slot1 (core_clk, core_rst_tree_n,
-  u_lms_engine.g_queue[3].push && (u_lms_engine.q_write[3] == 1'b1), upd_valid[3] && (u_lms_engine.q_write[3] == 1'b1), 1'b0);
+// Queue slots, one gate for all
+bind placitas_xtc duty_count #("lms_queue", 1264) u_duty_queue (core_clk, core_rst_tree_n,
+  |{u_lms_engine.g_queue[0].push, u_lms_engine.g_queue[1].push, u_lms_engine.g_queue[2].push,
+    u_lms_engine.g_queue[3].push}, |upd_valid, 1'b0);
 
 // Operand registers. A take needs gap 0 and a waiting offer, so the term of the cycle before is
 // a queue that is not empty or an arriving offer, with gap below 2.
@@ -67,29 +54,17 @@ bind placitas_xtc duty_count #("lms_operand_x", 128) u_duty_operand_x (core_clk,
 bind placitas_xtc duty_count #("lms_operand", 60) u_duty_operand (core_clk, core_rst_tree_n,
   u_lms_engine.take, 1'b0, ((|u_lms_engine.nonempty) || (|upd_valid)) && !u_lms_engine.gap[1]);
 
-// Products in the dither stage, one gate for each phase, and the tag of the update
-bind placitas_xtc duty_count #("lms_product0", 110) u_duty_product0 (core_clk, core_rst_tree_n,
-  u_lms_engine.b_write && (u_lms_engine.b_index == 2'd0), u_lms_engine.b_valid && (u_lms_engine.b_index == 2'd0), 1'b0);
-bind placitas_xtc duty_count #("lms_product1", 110) u_duty_product1 (core_clk, core_rst_tree_n,
-  u_lms_engine.b_write && (u_lms_engine.b_index == 2'd1), u_lms_engine.b_valid && (u_lms_engine.b_index == 2'd1), 1'b0);
-bind placitas_xtc duty_count #("lms_product2", 110) u_duty_product2 (core_clk, core_rst_tree_n,
-  u_lms_engine.b_write && (u_lms_engine.b_index == 2'd2), u_lms_engine.b_valid && (u_lms_engine.b_index == 2'd2), 1'b0);
-bind placitas_xtc duty_count #("lms_product3", 110) u_duty_product3 (core_clk, core_rst_tree_n,
-  u_lms_engine.b_write && (u_lms_engine.b_index == 2'd3), u_lms_engine.b_valid && (u_lms_engine.b_index == 2'd3), 1'b0);
+// Products in the dither stage, one gate for every phase, and the tag of the update
+bind placitas_xtc duty_count #("lms_product", 440) u_duty_product (core_clk, core_rst_tree_n,
+  u_lms_engine.b_write, u_lms_engine.b_valid, 1'b0);
 bind placitas_xtc duty_count #("lms_product_tag", 16) u_duty_product_tag (core_clk, core_rst_tree_n,
   u_lms_engine.b_write && u_lms_engine.b_last, u_lms_engine.b_valid && u_lms_engine.b_last, 1'b0);
 
 // Issue and dither
 bind placitas_xtc duty_count #("lms_issue", 114) u_duty_issue (core_clk, core_rst_tree_n,
   u_lms_engine.d_valid && u_lms_engine.d_move, u_lms_engine.d_valid, 1'b0);
-bind placitas_xtc duty_count #("lms_dither0", 41) u_duty_dither0 (core_clk, core_rst_tree_n,
-  lms_push[0], u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd0), 1'b0);
-bind placitas_xtc duty_count #("lms_dither1", 41) u_duty_dither1 (core_clk, core_rst_tree_n,
-  lms_push[1], u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd1), 1'b0);
-bind placitas_xtc duty_count #("lms_dither2", 41) u_duty_dither2 (core_clk, core_rst_tree_n,
-  lms_push[2], u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd2), 1'b0);
-bind placitas_xtc duty_count #("lms_dither3", 41) u_duty_dither3 (core_clk, core_rst_tree_n,
-  lms_push[3], u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd3), 1'b0);
+bind placitas_xtc duty_count #("lms_dither", 164) u_duty_dither (core_clk, core_rst_tree_n,
+  |lms_push, u_lms_engine.issue_valid, 1'b0);
 
 // Stages A and B load whenever the lanes do not stall, and stay ungated
 bind placitas_xtc duty_count #("lms_stage_a", 171) u_duty_stage_a (core_clk, core_rst_tree_n,
