@@ -437,6 +437,8 @@ The duty below is the share of cycles after reset in which a gate is open,
 measured on release 1.0's RTL at the power workload (test=workload, seed=1:
 90,860 core_clk and 40,391 pix_clk cycles, 118 sets and 70 offers in
 u_part0) by tests/duty/run.sh. The gated RTL gives the same counts. The
+engine's shared queue, product and dither gates were measured on the gated
+RTL, from signals that release 1.0 has too. The
 saving is projected as flip-flops x (p_ff + p_tree) x (1 - duty) less the
 gate's own power, with p_ff 1.2 uW on core_clk and 0.5 uW on pix_clk for a
 held flip-flop, and p_tree the leaf share of the clock tree that the gate
@@ -455,13 +457,13 @@ partition  unmixer_out      px_valid, px_data                                   
 partition  offset_read      pcfg_rdata                                           12       core   0.02%     0.016
 partition  fifo_entry x4    entries[n], one gate each                            4 x 257  pix    0.07%     0.648
 partition  offset_access    offsets, read_hold                                   204      pix    0.04%     0.128
-top        slot x8          LMS queue slot: row, err, x                          8 x 158  core   0.04%     2.110
+top        queue            LMS queue slots: row, err, x                         8 x 158  core   0.27%     2.105
 top        operand_x        op_x                                                 128      core   1.29%     0.211
 top        operand          op_err, op_tag                                       60       core   0.62%     0.100
-top        product x4       quotient, rest, fits, negative                       4 x 110  core   0.31%     0.732
+top        product          quotient, rest, fits, negative                       4 x 110  core   1.23%     0.726
 top        tag              d_pair, d_row, d_shift                               16       core   0.31%     0.027
 top        issue            issue_pair, lms_row, lms_q                           114      core   0.31%     0.190
-top        dither x4        dither generator of each pair                        4 x 41   core   0.08%     0.274
+top        dither           dither generator of each pair                        4 x 41   core   0.31%     0.273
 top        step x4          slice lms_buf_row, lms_step, lms_zero, lms_negative  4 x 128  core   0.08%     0.854
 top        word x4          slice reg_word, reg_word_tap                         4 x 17   core   0.67%     0.113
 top        result x4        slice result, reg_rdata                              4 x 130  core   0.23%     0.866
@@ -474,7 +476,9 @@ top        bank x8          clock pin of each bank, enable ce                   
 =========  ===============  ===================================================  =======  =====  ========  ==========
 
 The partition gates 2,006 of its 3,652 flip-flops behind 12 gates, and the
-top 3,548 of its 4,686 behind 40 gates, with 8 more at the banks. The LMS
+top 3,548 of its 4,686 behind 28 gates, with 8 more at the banks. The LMS
+engine's queue slots, products and dither generators each share one gate,
+because trees of their own would spread over the same crowded rows. The LMS
 engine gains five flip-flops for its enables (take_possible and the four
 bits of lms_pending).
 
