@@ -476,7 +476,7 @@ top        bank x8          clock pin of each bank, enable ce                   
 =========  ===============  ===================================================  =======  =====  ========  ==========
 
 The partition gates 2,006 of its 3,652 flip-flops behind 12 gates, and the
-top 3,548 of its 4,686 behind 28 gates, with 8 more at the banks. The LMS
+top 3,548 of its 4,686 behind 27 gates, with 8 more at the banks. The LMS
 engine's queue slots, products and dither generators each share one gate,
 because trees of their own would spread over the same crowded rows. The LMS
 engine gains five flip-flops for its enables (take_possible and the four

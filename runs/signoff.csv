@@ -16,16 +16,16 @@ placitas_xtc,timed_endpoints,24704
 placitas_xtc,wire_length_um,906631
 xtc_partition,bench_beam_mpixel_per_s,62.5
 xtc_partition,bench_older_write_ns,2099.5
-xtc_partition,cell_area_um2,2773.6
+xtc_partition,cell_area_um2,2774.89
 xtc_partition,core_area_um2,4433.15
 xtc_partition,die_area_um2,4725.45
 xtc_partition,excepted_endpoints,1940
 xtc_partition,exceptions,8
-xtc_partition,hold_slack_ns,0.009705
+xtc_partition,hold_slack_ns,0.010015
 xtc_partition,max_delays_ns,1.8889
 xtc_partition,period_ns,0.8889
-xtc_partition,power_mw,5.46254
-xtc_partition,setup_slack_ns,0.022239
-xtc_partition,synth_cells,14925
-xtc_partition,timed_endpoints,15098
-xtc_partition,wire_length_um,84158.5
+xtc_partition,power_mw,3.08962
+xtc_partition,setup_slack_ns,0.03021
+xtc_partition,synth_cells,14868
+xtc_partition,timed_endpoints,15122
+xtc_partition,wire_length_um,92816.9
