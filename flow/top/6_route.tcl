@@ -47,15 +47,30 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 
 # GLOBAL ROUTE
 # The router carries on past gcells that are over their adjusted capacity,
-# and lists them in the congestion report only then. Any entry there stops
-# the flow before detailed routing.
+# and lists them in the congestion report only then. A few edges one or two
+# tracks over are left to detailed routing, whose markers stop the flow.
+# Anything more stops it before detailed routing.
+set OVERFLOW_EDGES 3
+set OVERFLOW_TRACKS 2
 proc report_entries {report} {
+  global OVERFLOW_EDGES OVERFLOW_TRACKS
   if {![file exists $report]} {
     return 0
   }
   set channel [open $report]
-  set count [regexp -all -line {^violation type:} [read $channel]]
+  set text [read $channel]
   close $channel
+  set count [regexp -all -line {^violation type:} $text]
+  set worst 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set worst [expr {max($worst, $usage - $capacity)}]
+  }
+  if {$count > 0} {
+    puts "Global route: $count gcell edges over the adjusted capacity, by up to $worst tracks"
+  }
+  if {$count <= $OVERFLOW_EDGES && $worst <= $OVERFLOW_TRACKS} {
+    return 0
+  }
   return $count
 }
 
@@ -160,6 +175,27 @@ proc markers_by_kind {report} {
 }
 
 lassign [markers_by_kind $DRC_REPORT] grid_markers signal_markers
+
+# Markers left in the crowded channels sit on a few hundred nets. Their
+# wires are taken up and routed again around the rest, three times at most.
+set REROUTE_ROUNDS 3
+for {set round 1} {[llength $signal_markers] > 0 && $round <= $REROUTE_ROUNDS} {incr round} {
+  set retried {}
+  foreach marker $signal_markers {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+      if {$name ni {VDD VSS}} { dict set retried $name 1 }
+    }
+  }
+  foreach name [dict keys $retried] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "Route again, round $round: [llength $signal_markers] markers on [dict size $retried] nets"
+  file delete $DRC_REPORT
+  detailed_route -output_drc $DRC_REPORT -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  lassign [markers_by_kind $DRC_REPORT] grid_markers signal_markers
+}
 puts "Router markers [llength $signal_markers] on signal nets, [llength $grid_markers] on the grid, antenna violations $antennas"
 foreach marker $grid_markers { puts "Grid marker $marker" }
 
