@@ -144,19 +144,22 @@ module lms_engine
   logic [DITHER_W-1:0]    dither      [GROUPS];
   logic [DITHER_W-1:0]    dither_next [GROUPS];
 
+  // CLOCK GATE
+  // One gate serves every gated register of the engine. They stand along the whole north band,
+  // where trees of their own for each group crowded the routing. The gate opens on any offer,
+  // possible take, phase, product or update, all of them registers.
+  logic engine_clk;
+
+  clock_gate u_gate_engine (
+    .clk         (clk),
+    .enable      ((|upd_valid) || take_possible || ph_valid || b_valid || d_valid || (|lms_pending) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   // OFFER QUEUES
   // An offer that meets a full queue is dropped, unless the same cycle takes from that queue. Each
   // queue is a ring of two slots, so that an offer is written once and never moves.
-  // One gate serves every slot. Gates of their own spread eight clock trees over the same rows.
-  logic queue_clk;
-
-  clock_gate u_gate_queue (
-    .clk         (clk),
-    .enable      ((|upd_valid) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk)
-  );
-
   for (genvar group = 0; group < GROUPS; group++) begin : g_queue
     logic [BANK_ADDR_W-1:0] in_row;
     logic                   push;
@@ -189,7 +192,7 @@ module lms_engine
       logic [ERR_W-1:0]       err;
       logic [X_BITS-1:0]      x;
 
-      always_ff @(posedge queue_clk) begin
+      always_ff @(posedge engine_clk) begin
         if (push && (q_write[group] == 1'(slot))) begin
           row <= in_row;
           err <= upd_err[ERR_W*group +: ERR_W];
@@ -262,25 +265,8 @@ module lms_engine
     end
   end
 
-  logic operand_x_clk;
-  logic operand_clk;
-
-  clock_gate u_gate_operand_x (
-    .clk         (clk),
-    .enable      (take_possible || ph_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (operand_x_clk)
-  );
-
-  clock_gate u_gate_operand (
-    .clk         (clk),
-    .enable      (take_possible || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (operand_clk)
-  );
-
   // Each lane reads the lowest neighbors of op_x, so no phase select sits in front of the multipliers.
-  always_ff @(posedge operand_x_clk) begin
+  always_ff @(posedge engine_clk) begin
     if (take) begin
       op_x <= head_x[take_group];
     end else if (ph_valid && !stall) begin
@@ -288,7 +274,7 @@ module lms_engine
     end
   end
 
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge engine_clk) begin
     if (take) begin
       op_tag <= {take_group, head_row[take_group], step_shift};
       for (int lane = 0; lane < LANES; lane++) begin
@@ -449,23 +435,14 @@ module lms_engine
   assign stall   = b_valid && d_valid && !d_move;
   assign b_write = b_valid && !stall;
 
-  // Each phase writes its own neighbors, so each has its own registers, all behind one gate.
-  logic product_clk;
-
-  clock_gate u_gate_product (
-    .clk         (clk),
-    .enable      (b_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
+  // Each phase writes its own neighbors, so each has its own registers.
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_product
     logic [STEP_Q_W-1:0] quotient [LANES];
     logic [ROUND_W-1:0]  rest     [LANES];
     logic [LANES-1:0]    fits;
     logic [LANES-1:0]    negative;
 
-    always_ff @(posedge product_clk) begin
+    always_ff @(posedge engine_clk) begin
       if (b_write && (b_index == 2'(phase))) begin
         quotient <= c_quotient;
         rest     <= c_rest;
@@ -482,16 +459,7 @@ module lms_engine
     end
   end
 
-  logic tag_clk;
-
-  clock_gate u_gate_tag (
-    .clk         (clk),
-    .enable      ((b_valid && b_last) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk) begin
+  always_ff @(posedge engine_clk) begin
     if (b_write && b_last) begin
       {d_pair, d_row, d_shift} <= b_tag;
     end
@@ -562,16 +530,7 @@ module lms_engine
     end
   end
 
-  logic issue_clk;
-
-  clock_gate u_gate_issue (
-    .clk         (clk),
-    .enable      (d_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
+  always_ff @(posedge engine_clk) begin
     if (d_valid && d_move) begin
       issue_pair <= d_pair;
       lms_row    <= d_row;
@@ -580,15 +539,6 @@ module lms_engine
       end
     end
   end
-
-  logic dither_clk;
-
-  clock_gate u_gate_dither (
-    .clk         (clk),
-    .enable      ((|lms_pending) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (dither_clk)
-  );
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_issue
     assign lms_push[group]    = issue_push && (issue_pair == 2'(group));
@@ -607,7 +557,7 @@ module lms_engine
     // D advances once for each update that is written, which is each one pushed to a slice.
     logic [DITHER_W-1:0] generator;
 
-    always_ff @(posedge dither_clk) begin
+    always_ff @(posedge engine_clk) begin
       if (!rst_n) begin
         generator <= DITHER_W'(1);
       end else if (lms_push[group]) begin

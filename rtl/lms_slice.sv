@@ -79,32 +79,17 @@ module lms_slice
   logic [ROW_BITS-1:0]    reg_row_new;
   logic [COEF_W:0]        read_word;
 
-  logic                   step_clk;
-  logic                   word_clk;
-  logic                   result_clk;
+  logic                   slice_clk;
 
-  // CLOCK GATES
-  // Every enable is a register. The result register closes the slice's loop through the bank, so
-  // its gate opens on s1_valid, known a cycle ahead, and not on the write decoded from it.
-  clock_gate u_gate_step (
+  // CLOCK GATE
+  // One gate serves the step buffer, the register word and the result. Its enable terms are
+  // registers. The result register closes the slice's loop through the bank, so the gate opens on
+  // s1_valid, known a cycle ahead, and not on the write decoded from it.
+  clock_gate u_gate_slice (
     .clk         (clk),
-    .enable      (lms_pending || !rst_n),
+    .enable      (lms_pending || reg_req || s1_valid || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (step_clk)
-  );
-
-  clock_gate u_gate_word (
-    .clk         (clk),
-    .enable      (reg_req || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
-
-  clock_gate u_gate_result (
-    .clk         (clk),
-    .enable      (s1_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
+    .gated_clk   (slice_clk)
   );
 
   // OPERATION BUFFER
@@ -128,7 +113,7 @@ module lms_slice
   end
 
   // The negated step and its sign are kept ready, to keep them out of the loop below.
-  always_ff @(posedge step_clk) begin
+  always_ff @(posedge slice_clk) begin
     if (!rst_n) begin
       lms_buf_row <= '0;
     end else if (lms_push) begin
@@ -136,7 +121,7 @@ module lms_slice
     end
   end
 
-  always_ff @(posedge step_clk) begin
+  always_ff @(posedge slice_clk) begin
     if (lms_push) begin
       for (int neighbor = 0; neighbor < 2 * HALF; neighbor++) begin
         lms_step[neighbor]     <= lms_q[STEP_Q_W*neighbor +: STEP_Q_W];
@@ -169,7 +154,7 @@ module lms_slice
 
   // The register operation's word and tap are taken into the slice with the operation, so that
   // the wires from the register file end on registers. The inputs are held until reg_done.
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge slice_clk) begin
     if (take_reg) begin
       reg_word     <= {^reg_wdata, reg_wdata};
       reg_word_tap <= reg_tap;
@@ -265,7 +250,7 @@ module lms_slice
     end
   end
 
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge slice_clk) begin
     if (s1_valid && s1_writes) begin
       result <= (s1_kind == OP_LMS) ? lms_row_new : reg_row_new;
     end
@@ -284,7 +269,7 @@ module lms_slice
     end
   end
 
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge slice_clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else if (s1_valid && (s1_kind == OP_REG_RD)) begin

@@ -41,65 +41,93 @@ module duty_count #(
 endmodule
 
 // LMS ENGINE
-// Queue slots, one gate for all
+// The engine's groups share one gate, whose enable is the second figure of each
 bind placitas_xtc duty_count #("lms_queue", 1264) u_duty_queue (core_clk, core_rst_tree_n,
   |{u_lms_engine.g_queue[0].push, u_lms_engine.g_queue[1].push, u_lms_engine.g_queue[2].push,
-    u_lms_engine.g_queue[3].push}, |upd_valid, 1'b0);
+    u_lms_engine.g_queue[3].push},
+  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
+    u_lms_engine.d_valid || (|lms_pending), 1'b0);
 
 // Operand registers. A take needs gap 0 and a waiting offer, so the term of the cycle before is
 // a queue that is not empty or an arriving offer, with gap below 2.
 bind placitas_xtc duty_count #("lms_operand_x", 128) u_duty_operand_x (core_clk, core_rst_tree_n,
-  u_lms_engine.take || (u_lms_engine.ph_valid && !u_lms_engine.stall), u_lms_engine.ph_valid,
-  ((|u_lms_engine.nonempty) || (|upd_valid)) && !u_lms_engine.gap[1]);
+  u_lms_engine.take || (u_lms_engine.ph_valid && !u_lms_engine.stall),
+  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
+    u_lms_engine.d_valid || (|lms_pending), 1'b0);
 bind placitas_xtc duty_count #("lms_operand", 60) u_duty_operand (core_clk, core_rst_tree_n,
-  u_lms_engine.take, 1'b0, ((|u_lms_engine.nonempty) || (|upd_valid)) && !u_lms_engine.gap[1]);
+  u_lms_engine.take,
+  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
+    u_lms_engine.d_valid || (|lms_pending), 1'b0);
 
 // Products in the dither stage, one gate for every phase, and the tag of the update
 bind placitas_xtc duty_count #("lms_product", 440) u_duty_product (core_clk, core_rst_tree_n,
-  u_lms_engine.b_write, u_lms_engine.b_valid, 1'b0);
+  u_lms_engine.b_write,
+  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
+    u_lms_engine.d_valid || (|lms_pending), 1'b0);
 bind placitas_xtc duty_count #("lms_product_tag", 16) u_duty_product_tag (core_clk, core_rst_tree_n,
-  u_lms_engine.b_write && u_lms_engine.b_last, u_lms_engine.b_valid && u_lms_engine.b_last, 1'b0);
+  u_lms_engine.b_write && u_lms_engine.b_last,
+  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
+    u_lms_engine.d_valid || (|lms_pending), 1'b0);
 
 // Issue and dither
 bind placitas_xtc duty_count #("lms_issue", 114) u_duty_issue (core_clk, core_rst_tree_n,
-  u_lms_engine.d_valid && u_lms_engine.d_move, u_lms_engine.d_valid, 1'b0);
+  u_lms_engine.d_valid && u_lms_engine.d_move,
+  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
+    u_lms_engine.d_valid || (|lms_pending), 1'b0);
 bind placitas_xtc duty_count #("lms_dither", 164) u_duty_dither (core_clk, core_rst_tree_n,
-  |lms_push, u_lms_engine.issue_valid, 1'b0);
+  |lms_push,
+  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
+    u_lms_engine.d_valid || (|lms_pending), 1'b0);
 
 // Stages A and B load whenever the lanes do not stall, and stay ungated
 bind placitas_xtc duty_count #("lms_stage_a", 171) u_duty_stage_a (core_clk, core_rst_tree_n,
-  !u_lms_engine.stall, 1'b1, 1'b0);
+  !u_lms_engine.stall,
+  1'b1, 1'b0);
 bind placitas_xtc duty_count #("lms_stage_b", 125) u_duty_stage_b (core_clk, core_rst_tree_n,
-  !u_lms_engine.stall, 1'b1, 1'b0);
+  !u_lms_engine.stall,
+  1'b1, 1'b0);
 
 // SLICES
+// The groups of a slice share one gate
 bind placitas_xtc duty_count #("slice0_step", 128) u_duty_slice0_step (core_clk, core_rst_tree_n,
-  u_slice0.lms_push, u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd0), 1'b0);
+  u_slice0.lms_push,
+  lms_pending[0] || u_slice0.reg_req || u_slice0.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice1_step", 128) u_duty_slice1_step (core_clk, core_rst_tree_n,
-  u_slice1.lms_push, u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd1), 1'b0);
+  u_slice1.lms_push,
+  lms_pending[1] || u_slice1.reg_req || u_slice1.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice2_step", 128) u_duty_slice2_step (core_clk, core_rst_tree_n,
-  u_slice2.lms_push, u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd2), 1'b0);
+  u_slice2.lms_push,
+  lms_pending[2] || u_slice2.reg_req || u_slice2.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice3_step", 128) u_duty_slice3_step (core_clk, core_rst_tree_n,
-  u_slice3.lms_push, u_lms_engine.issue_valid && (u_lms_engine.issue_pair == 2'd3), 1'b0);
+  u_slice3.lms_push,
+  lms_pending[3] || u_slice3.reg_req || u_slice3.s1_valid, 1'b0);
 
 bind placitas_xtc duty_count #("slice0_word", 17) u_duty_slice0_word (core_clk, core_rst_tree_n,
-  u_slice0.take_reg, u_slice0.reg_req, 1'b0);
+  u_slice0.take_reg,
+  lms_pending[0] || u_slice0.reg_req || u_slice0.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice1_word", 17) u_duty_slice1_word (core_clk, core_rst_tree_n,
-  u_slice1.take_reg, u_slice1.reg_req, 1'b0);
+  u_slice1.take_reg,
+  lms_pending[1] || u_slice1.reg_req || u_slice1.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice2_word", 17) u_duty_slice2_word (core_clk, core_rst_tree_n,
-  u_slice2.take_reg, u_slice2.reg_req, 1'b0);
+  u_slice2.take_reg,
+  lms_pending[2] || u_slice2.reg_req || u_slice2.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice3_word", 17) u_duty_slice3_word (core_clk, core_rst_tree_n,
-  u_slice3.take_reg, u_slice3.reg_req, 1'b0);
+  u_slice3.take_reg,
+  lms_pending[3] || u_slice3.reg_req || u_slice3.s1_valid, 1'b0);
 
 // result loads on a write in stage 1 and reg_rdata on any stage-1 operation
 bind placitas_xtc duty_count #("slice0_result", 130) u_duty_slice0_result (core_clk, core_rst_tree_n,
-  u_slice0.s1_valid, u_slice0.s1_valid, 1'b0);
+  u_slice0.s1_valid,
+  lms_pending[0] || u_slice0.reg_req || u_slice0.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice1_result", 130) u_duty_slice1_result (core_clk, core_rst_tree_n,
-  u_slice1.s1_valid, u_slice1.s1_valid, 1'b0);
+  u_slice1.s1_valid,
+  lms_pending[1] || u_slice1.reg_req || u_slice1.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice2_result", 130) u_duty_slice2_result (core_clk, core_rst_tree_n,
-  u_slice2.s1_valid, u_slice2.s1_valid, 1'b0);
+  u_slice2.s1_valid,
+  lms_pending[2] || u_slice2.reg_req || u_slice2.s1_valid, 1'b0);
 bind placitas_xtc duty_count #("slice3_result", 130) u_duty_slice3_result (core_clk, core_rst_tree_n,
-  u_slice3.s1_valid, u_slice3.s1_valid, 1'b0);
+  u_slice3.s1_valid,
+  lms_pending[3] || u_slice3.reg_req || u_slice3.s1_valid, 1'b0);
 
 // REGISTER FILE AND PORT
 bind placitas_xtc duty_count #("regs_access", 57) u_duty_regs_access (core_clk, core_rst_tree_n,
@@ -117,27 +145,34 @@ bind placitas_xtc duty_count #("port_request", 49) u_duty_port_request (core_clk
   (u_reg_port.core_state == 2'd0) && u_reg_port.req_seen && u_reg_port.reg_up && !u_reg_port.ack_level,
   (u_reg_port.core_state == 2'd0) && u_reg_port.req_seen && u_reg_port.reg_up && !u_reg_port.ack_level, 1'b0);
 bind placitas_xtc duty_count #("port_read", 32) u_duty_port_read (core_clk, core_rst_tree_n,
-  (u_reg_port.core_state == 2'd1) && acc_done, (u_reg_port.core_state == 2'd1) && acc_done, 1'b0);
+  (u_reg_port.core_state == 2'd1) && acc_done,
+  (u_reg_port.core_state == 2'd1) && acc_done, 1'b0);
 
 // BANK CONTROL
 bind placitas_xtc duty_count #("bank_ctrl0_word", 13) u_duty_bank_ctrl0_word (core_clk, core_rst_tree_n,
-  u_bank_ctrl0.reg_rd_d, u_bank_ctrl0.reg_rd_d, 1'b0);
+  u_bank_ctrl0.reg_rd_d,
+  u_bank_ctrl0.reg_rd_d, 1'b0);
 bind placitas_xtc duty_count #("bank_ctrl1_word", 13) u_duty_bank_ctrl1_word (core_clk, core_rst_tree_n,
-  u_bank_ctrl1.reg_rd_d, u_bank_ctrl1.reg_rd_d, 1'b0);
+  u_bank_ctrl1.reg_rd_d,
+  u_bank_ctrl1.reg_rd_d, 1'b0);
 bind placitas_xtc duty_count #("bank_ctrl2_word", 13) u_duty_bank_ctrl2_word (core_clk, core_rst_tree_n,
-  u_bank_ctrl2.reg_rd_d, u_bank_ctrl2.reg_rd_d, 1'b0);
+  u_bank_ctrl2.reg_rd_d,
+  u_bank_ctrl2.reg_rd_d, 1'b0);
 bind placitas_xtc duty_count #("bank_ctrl3_word", 13) u_duty_bank_ctrl3_word (core_clk, core_rst_tree_n,
-  u_bank_ctrl3.reg_rd_d, u_bank_ctrl3.reg_rd_d, 1'b0);
+  u_bank_ctrl3.reg_rd_d,
+  u_bank_ctrl3.reg_rd_d, 1'b0);
 
 // FRAME CONTROL
 // A pass needs a head in some group and the spacing from the last pass.
 bind placitas_xtc duty_count #("frame_pass", 72) u_duty_frame_pass (core_clk, core_rst_tree_n,
-  u_frame_ctrl.start, (|set_ready) && u_frame_ctrl.spacing_ok, 1'b0);
+  u_frame_ctrl.start,
+  (|set_ready) && u_frame_ctrl.spacing_ok, 1'b0);
 
 // PIXEL STREAMS
 // The data load in every cycle. The second figure is a valid pixel or the cycle after one.
 bind placitas_xtc duty_count #("pixel_data", 88) u_duty_pixel_data (core_clk, core_rst_tree_n,
-  1'b1, (|px_valid) || (|u_pixel_out.pixel_valid), 1'b0);
+  1'b1,
+  (|px_valid) || (|u_pixel_out.pixel_valid), 1'b0);
 
 // BANKS
 bind placitas_xtc duty_count #("bank0_a", 0) u_duty_bank0_a (core_clk, core_rst_tree_n, bank_a_ce[0], bank_a_ce[0], 1'b0);
