@@ -425,11 +425,11 @@ simulation. Synthesis inserts no gates of its own.
   a delay line) is gated only where its enable also covers the cycle that
   clears it. The offer and pixel output registers are gated so, and their
   assertions check that they hold zeros while not valid.
-* Enables on the LMS loop and on the bank read path come straight from a
-  register: take_possible ahead of the operand registers (take itself ends
-  on release 1.0's worst path), lms_pending for the dither and the step
-  buffers, s1_valid for the slice results, reg_rd_d for the read words and
-  the bank's ce pin register.
+* Enables on the LMS loop and on the bank read path are registers or ORs of
+  registers: take_possible stands ahead of the operand registers (take
+  itself ends on release 1.0's worst path), lms_pending ahead of the dither
+  and the step buffers, s1_valid ahead of the slice results, reg_rd_d ahead
+  of the read words, and the bank's ce pin register at each bank.
 * The falling-edge ADC capture registers, the synchronizers, the FIFO read
   side and the integrator are not gated.
 
@@ -437,8 +437,8 @@ The duty below is the share of cycles after reset in which a gate is open,
 measured on release 1.0's RTL at the power workload (test=workload, seed=1:
 90,860 core_clk and 40,391 pix_clk cycles, 118 sets and 70 offers in
 u_part0) by tests/duty/run.sh. The gated RTL gives the same counts. The
-engine's shared queue, product and dither gates were measured on the gated
-RTL, from signals that release 1.0 has too. The
+engine's and the slices' shared gates were measured on the gated RTL, since
+their enables include take_possible and lms_pending. The
 saving is projected as flip-flops x (p_ff + p_tree) x (1 - duty) less the
 gate's own power, with p_ff 1.2 uW on core_clk and 0.5 uW on pix_clk for a
 held flip-flop, and p_tree the leaf share of the clock tree that the gate
@@ -457,16 +457,8 @@ partition  unmixer_out      px_valid, px_data                                   
 partition  offset_read      pcfg_rdata                                           12       core   0.02%     0.016
 partition  fifo_entry x4    entries[n], one gate each                            4 x 257  pix    0.07%     0.648
 partition  offset_access    offsets, read_hold                                   204      pix    0.04%     0.128
-top        queue            LMS queue slots: row, err, x                         8 x 158  core   0.27%     2.105
-top        operand_x        op_x                                                 128      core   1.29%     0.211
-top        operand          op_err, op_tag                                       60       core   0.62%     0.100
-top        product          quotient, rest, fits, negative                       4 x 110  core   1.23%     0.726
-top        tag              d_pair, d_row, d_shift                               16       core   0.31%     0.027
-top        issue            issue_pair, lms_row, lms_q                           114      core   0.31%     0.190
-top        dither           dither generator of each pair                        4 x 41   core   0.31%     0.273
-top        step x4          slice lms_buf_row, lms_step, lms_zero, lms_negative  4 x 128  core   0.08%     0.854
-top        word x4          slice reg_word, reg_word_tap                         4 x 17   core   0.67%     0.113
-top        result x4        slice result, reg_rdata                              4 x 130  core   0.23%     0.866
+top        engine           queue slots, operands, products, tag, issue, dither  2,186    core   1.44%     3.598
+top        slice x4         step buffer, register word, result                   4 x 275  core   0.81%     1.822
 top        read_word x4     bank_ctrl reg_rd_data                                4 x 13   core   0.01%     0.087
 top        start            reg_file control and access fields                   57       core   0.79%     0.094
 top        request          reg_port acc_we, acc_addr, acc_wdata                 49       core   0.79%     0.081
@@ -476,11 +468,11 @@ top        bank x8          clock pin of each bank, enable ce                   
 =========  ===============  ===================================================  =======  =====  ========  ==========
 
 The partition gates 2,006 of its 3,652 flip-flops behind 12 gates, and the
-top 3,548 of its 4,686 behind 27 gates, with 8 more at the banks. The LMS
-engine's queue slots, products and dither generators each share one gate,
-because trees of their own would spread over the same crowded rows. The LMS
-engine gains five flip-flops for its enables (take_possible and the four
-bits of lms_pending).
+top 3,548 of its 4,686 behind 13 gates, with 8 more at the banks. The LMS
+engine's groups share one gate, and so do each slice's, because a tree for
+each group along the north band and the pair channels crowded the routing
+(runs/gating-1.rst). The LMS engine gains five flip-flops for its enables
+(take_possible and the four bits of lms_pending).
 
 Registers left ungated, with the reason:
 
