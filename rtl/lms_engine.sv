@@ -4,7 +4,6 @@ module lms_engine
 (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              scan_en,
 
   // OFFERS FROM THE PARTITIONS
   input  logic [GROUPS-1:0]                 upd_valid,
@@ -80,7 +79,6 @@ module lms_engine
   logic [1:0]             take_group;
   logic                   blocked;          // issue or dither stage waited in the last cycle
   logic                   operands_free;    // no phase reads the operand registers after this cycle
-  logic                   take_possible;    // a take can come in this cycle
 
   // OPERANDS AND PHASES
   logic [ERR_W-1:0]       op_err [LANES];   // a copy for each lane
@@ -144,19 +142,6 @@ module lms_engine
   logic [DITHER_W-1:0]    dither      [GROUPS];
   logic [DITHER_W-1:0]    dither_next [GROUPS];
 
-  // CLOCK GATE
-  // One gate serves every gated register of the engine. They stand along the whole north band,
-  // where trees of their own for each group crowded the routing. The gate opens on any offer,
-  // possible take, phase, product or update, all of them registers.
-  logic engine_clk;
-
-  clock_gate u_gate_engine (
-    .clk         (clk),
-    .enable      ((|upd_valid) || take_possible || ph_valid || b_valid || d_valid || (|lms_pending) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (engine_clk)
-  );
-
   // OFFER QUEUES
   // An offer that meets a full queue is dropped, unless the same cycle takes from that queue. Each
   // queue is a ring of two slots, so that an offer is written once and never moves.
@@ -192,7 +177,7 @@ module lms_engine
       logic [ERR_W-1:0]       err;
       logic [X_BITS-1:0]      x;
 
-      always_ff @(posedge engine_clk) begin
+      always_ff @(posedge clk) begin
         if (push && (q_write[group] == 1'(slot))) begin
           row <= in_row;
           err <= upd_err[ERR_W*group +: ERR_W];
@@ -254,19 +239,8 @@ module lms_engine
   end
 
   // OPERANDS
-  // take ends on the slowest path of the engine, too late for a gate's enable. The operand gates
-  // open on take_possible instead, a register that is set in every cycle before a take can come:
-  // a take needs gap 0, reached only from gap 1 or 0, and an offer that waited or arrived.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_possible <= 1'b0;
-    end else begin
-      take_possible <= ((|nonempty) || (|upd_valid)) && !gap[1];
-    end
-  end
-
   // Each lane reads the lowest neighbors of op_x, so no phase select sits in front of the multipliers.
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge clk) begin
     if (take) begin
       op_x <= head_x[take_group];
     end else if (ph_valid && !stall) begin
@@ -274,7 +248,7 @@ module lms_engine
     end
   end
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge clk) begin
     if (take) begin
       op_tag <= {take_group, head_row[take_group], step_shift};
       for (int lane = 0; lane < LANES; lane++) begin
@@ -442,7 +416,7 @@ module lms_engine
     logic [LANES-1:0]    fits;
     logic [LANES-1:0]    negative;
 
-    always_ff @(posedge engine_clk) begin
+    always_ff @(posedge clk) begin
       if (b_write && (b_index == 2'(phase))) begin
         quotient <= c_quotient;
         rest     <= c_rest;
@@ -459,7 +433,7 @@ module lms_engine
     end
   end
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge clk) begin
     if (b_write && b_last) begin
       {d_pair, d_row, d_shift} <= b_tag;
     end
@@ -520,8 +494,8 @@ module lms_engine
     end
   end
 
-  // lms_pending is issue_valid with the pair decoded, kept as a register so that the dither and the
-  // slices' step buffers are gated straight from a flop.
+  // lms_pending is issue_valid with the pair decoded, kept as a register so that the slices' gates
+  // open straight from a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lms_pending <= '0;
@@ -530,7 +504,7 @@ module lms_engine
     end
   end
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge clk) begin
     if (d_valid && d_move) begin
       issue_pair <= d_pair;
       lms_row    <= d_row;
@@ -557,7 +531,7 @@ module lms_engine
     // D advances once for each update that is written, which is each one pushed to a slice.
     logic [DITHER_W-1:0] generator;
 
-    always_ff @(posedge engine_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         generator <= DITHER_W'(1);
       end else if (lms_push[group]) begin
@@ -590,8 +564,7 @@ module lms_engine
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    (d_valid && d_move && issue_valid)
                    |-> (issue_leave && !(issue_push && (issue_pair == d_pair))));
-  // Every load of a gated group finds its gate open.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> take_possible);
+  // The slices' gates open on lms_pending, which must match the update waiting in issue.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    lms_pending == (issue_valid ? (GROUPS'(1) << issue_pair) : '0));
   // Lane results of one update arrive in phase order.

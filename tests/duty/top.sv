@@ -41,43 +41,36 @@ module duty_count #(
 endmodule
 
 // LMS ENGINE
-// The engine's groups share one gate, whose enable is the second figure of each
+// The engine stays ungated, so its groups are always open; their loads are kept for the record
 bind placitas_xtc duty_count #("lms_queue", 1264) u_duty_queue (core_clk, core_rst_tree_n,
   |{u_lms_engine.g_queue[0].push, u_lms_engine.g_queue[1].push, u_lms_engine.g_queue[2].push,
     u_lms_engine.g_queue[3].push},
-  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
-    u_lms_engine.d_valid || (|lms_pending), 1'b0);
+  1'b1, 1'b0);
 
 // Operand registers. A take needs gap 0 and a waiting offer, so the term of the cycle before is
 // a queue that is not empty or an arriving offer, with gap below 2.
 bind placitas_xtc duty_count #("lms_operand_x", 128) u_duty_operand_x (core_clk, core_rst_tree_n,
   u_lms_engine.take || (u_lms_engine.ph_valid && !u_lms_engine.stall),
-  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
-    u_lms_engine.d_valid || (|lms_pending), 1'b0);
+  1'b1, 1'b0);
 bind placitas_xtc duty_count #("lms_operand", 60) u_duty_operand (core_clk, core_rst_tree_n,
   u_lms_engine.take,
-  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
-    u_lms_engine.d_valid || (|lms_pending), 1'b0);
+  1'b1, 1'b0);
 
 // Products in the dither stage, one gate for every phase, and the tag of the update
 bind placitas_xtc duty_count #("lms_product", 440) u_duty_product (core_clk, core_rst_tree_n,
   u_lms_engine.b_write,
-  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
-    u_lms_engine.d_valid || (|lms_pending), 1'b0);
+  1'b1, 1'b0);
 bind placitas_xtc duty_count #("lms_product_tag", 16) u_duty_product_tag (core_clk, core_rst_tree_n,
   u_lms_engine.b_write && u_lms_engine.b_last,
-  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
-    u_lms_engine.d_valid || (|lms_pending), 1'b0);
+  1'b1, 1'b0);
 
 // Issue and dither
 bind placitas_xtc duty_count #("lms_issue", 114) u_duty_issue (core_clk, core_rst_tree_n,
   u_lms_engine.d_valid && u_lms_engine.d_move,
-  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
-    u_lms_engine.d_valid || (|lms_pending), 1'b0);
+  1'b1, 1'b0);
 bind placitas_xtc duty_count #("lms_dither", 164) u_duty_dither (core_clk, core_rst_tree_n,
   |lms_push,
-  (|upd_valid) || u_lms_engine.take_possible || u_lms_engine.ph_valid || u_lms_engine.b_valid ||
-    u_lms_engine.d_valid || (|lms_pending), 1'b0);
+  1'b1, 1'b0);
 
 // Stages A and B load whenever the lanes do not stall, and stay ungated
 bind placitas_xtc duty_count #("lms_stage_a", 171) u_duty_stage_a (core_clk, core_rst_tree_n,
