@@ -426,10 +426,9 @@ simulation. Synthesis inserts no gates of its own.
   clears it. The offer and pixel output registers are gated so, and their
   assertions check that they hold zeros while not valid.
 * Enables on the LMS loop and on the bank read path are registers or ORs of
-  registers: take_possible stands ahead of the operand registers (take
-  itself ends on release 1.0's worst path), lms_pending ahead of the dither
-  and the step buffers, s1_valid ahead of the slice results, reg_rd_d ahead
-  of the read words, and the bank's ce pin register at each bank.
+  registers: lms_pending ahead of the slices' step buffers, s1_valid ahead
+  of the slice results, reg_rd_d ahead of the read words, and the bank's ce
+  pin register at each bank.
 * The falling-edge ADC capture registers, the synchronizers, the FIFO read
   side and the integrator are not gated.
 
@@ -437,8 +436,8 @@ The duty below is the share of cycles after reset in which a gate is open,
 measured on release 1.0's RTL at the power workload (test=workload, seed=1:
 90,860 core_clk and 40,391 pix_clk cycles, 118 sets and 70 offers in
 u_part0) by tests/duty/run.sh. The gated RTL gives the same counts. The
-engine's and the slices' shared gates were measured on the gated RTL, since
-their enables include take_possible and lms_pending. The
+slices' shared gates were measured on the gated RTL, since their enables
+include lms_pending. The
 saving is projected as flip-flops x (p_ff + p_tree) x (1 - duty) less the
 gate's own power, with p_ff 1.2 uW on core_clk and 0.5 uW on pix_clk for a
 held flip-flop, and p_tree the leaf share of the clock tree that the gate
@@ -457,7 +456,6 @@ partition  unmixer_out      px_valid, px_data                                   
 partition  offset_read      pcfg_rdata                                           12       core   0.02%     0.016
 partition  fifo_entry x4    entries[n], one gate each                            4 x 257  pix    0.07%     0.648
 partition  offset_access    offsets, read_hold                                   204      pix    0.04%     0.128
-top        engine           queue slots, operands, products, tag, issue, dither  2,186    core   1.44%     3.598
 top        slice x4         step buffer, register word, result                   4 x 275  core   0.81%     1.822
 top        read_word x4     bank_ctrl reg_rd_data                                4 x 13   core   0.01%     0.087
 top        start            reg_file control and access fields                   57       core   0.79%     0.094
@@ -468,11 +466,15 @@ top        bank x8          clock pin of each bank, enable ce                   
 =========  ===============  ===================================================  =======  =====  ========  ==========
 
 The partition gates 2,006 of its 3,652 flip-flops behind 12 gates, and the
-top 3,548 of its 4,686 behind 13 gates, with 8 more at the banks. The LMS
-engine's groups share one gate, and so do each slice's, because a tree for
-each group along the north band and the pair channels crowded the routing
-(runs/gating-1.rst). The LMS engine gains five flip-flops for its enables
-(take_possible and the four bits of lms_pending).
+top 1,362 of its 4,686 behind 12 gates, with 8 more at the banks. Each
+slice's groups share one gate. The LMS engine stays ungated: its gated trees
+along the north band raised the top's share of the die over its routing
+capacity from 9.4% to 11.9% even with one gate for the whole engine, and
+detailed routing did not close there (runs/gating-1.rst). Its groups (2,186
+flip-flops, open in 1.44% of the workload's cycles, about 3.6 mW) are the
+first candidates for a later release with a floorplan that leaves their
+trees room. The LMS engine gains four flip-flops (lms_pending) for the
+slices' enables.
 
 Registers left ungated, with the reason:
 
@@ -510,7 +512,10 @@ The top's figure holds the banks' Liberty power (25.3 mW in release 1.0,
 1.9 mW projected), the 4 mW per bank that the limits add for the drop
 (32 mW, unchanged) and the four partitions. The power goals of the sign-off
 configurations are the conservative projections, 3.95 mW and 55.6 mW, both
-inside 4.40 mW and 82.0 mW (20% and 8% under release 1.0).
+inside 4.40 mW and 82.0 mW (20% and 8% under release 1.0). The projections
+were made before the RTL changed. With the LMS engine left ungated (about
+3.6 mW) and the partition at its signed-off 3.09 mW, the top is projected
+again at 54.2 mW without a saving in the tree, still inside its goal.
 
 Gating has three consequences in the layout. Every gated net is listed in
 its level's tree call and built before the tree above it, so that the tree
