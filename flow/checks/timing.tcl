@@ -16,10 +16,12 @@ puts "\nWorst path, $check, $level, mode $mode, $corner"
 report_checks -path_delay $delay -fields {slew cap fanout} -digits 1
 
 # UNCLOCKED REGISTERS
-# A register that no clock edge reaches is left out of every path above, so any fails the check
+# A register that its active clock edge does not reach is left out of every path above, so any
+# fails the check. A gate that passes no rising edge still passes the falling one.
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin arrival_max_rise] eq "-INF" && [get_property $pin arrival_max_fall] eq "-INF"} {
+  set edge [expr {[regexp {^(SDFL|DFFL)} [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+  if {[get_property $pin arrival_max_$edge] eq "-INF"} {
     lappend unclocked [get_full_name $pin]
   }
 }
