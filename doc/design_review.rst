@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who saw only the
 requirements and the plan. They worked concrete cases through it and reported
-the faults they could show. A second reading of the plan added cases C1 to C3.
+the faults they could show. A second reading of the plan added cases C1 to C3,
+and a reading of the clock-gating change for release 1.1 added G1 to G6.
 Each finding is below with its fix and the test or run that covers it. Bench
 runs are named by their ``+test=`` argument.
 
@@ -60,6 +61,39 @@ C6        The falling-edge capture assumes a 50% duty       serious   The interf
                                                                       delayed at its root so that the capture gets at
                                                                       least 210 ps of insertion at SS inside the
                                                                       partition.
+G1        The top builds core_clk over listed nets, and a   serious   Every gated net is listed in its level's tree call   top tree trials of
+          net behind a gate gets a tree only if listed. An            and built before the tree above it, so that the tree runs/gating-1.rst (skew 204
+          LMS queue slot of 158 flip-flops on one ICG slews           is balanced against each gate's own insertion. A     ps unlisted, 163 ps listed
+          about 457 ps, and listed nets are left                      branch still early is padded at its gate.            together, 43 ps built first);
+          unbalanced, which moves the bank group and adds                                                                  clocks check of the top sign-
+          to the core skew.                                                                                                off run; flat skew and
+                                                                                                                           schedule checks
+G2        A gate of eight flip-flops may get no tree, and   serious   Registers on one load condition share one gate of    gate report after the tree
+          sign-off fails a clock of ten registers or fewer            more than ten flip-flops. After the tree every       and the ECO (buffers below
+          without one.                                                gate's output that still drives a register gets a    each gate); clocks check of
+                                                                      buffer. The banks' gates drive one macro each, with  both sign-off runs
+                                                                      a buffer.
+G3        update_offer writes its outputs every cycle (the  serious   Registers are listed by their real load condition.   RTL assertions on upd_valid,
+          offer or zeros), and the register file's                    The offer and pixel output gates also open for the   the offer fields, px_data and
+          counters, read data and start pulses load every             cycle that clears them. Counters, pulses and cleared pcfg_start; bench ``lms``,
+          cycle. A gate that opens only on the offer would            read data stay ungated. upd_valid can be high in two ``workload`` and ``edges``
+          leave upd_valid high.                                       cycles in a row for two offers (beam 15 of one pass  with assertions on
+                                                                      and beam 0 of the next), so its assertion forbids a
+                                                                      held offer, not two offers.
+G4        The flow's timer passes no edge through a gate    minor     The own timing check counts unclocked registers in   own timing check, seen to
+          whose test enable is held at 1, so in the shift             each mode and fails on any. In the shift mode it     fail with scan_en held at the
+          mode the gated registers go untimed and a timing            holds the scan flops' enables in place of scan_en,   port (runs/gating-1.rst)
+          check still passes.                                         so that the gates pass the clock.
+G5        The LMS operand registers end release 1.0's worst minor     Enables on the LMS loop and the bank read path come  gate enable slacks in the
+          path (+36.0 ps), and an ICG's enable needs 55 to            from registers (lms_pending, s1_valid, reg_rd_d,     tree and ECO reports (184 ps
+          66 ps of setup at a clock pin that sees the edge            ce). The engine's operand registers stay ungated,    and more on top-route-7);
+          early.                                                      since the engine is left ungated for routing         sign-off slack
+                                                                      (runs/gating-1.rst). Every gate's enable is reported
+                                                                      against its clock pin after the tree and the ECO.
+G6        The FIFO count included synchronizer and read-    minor     The specification lists each group from the RTL,     group table of the
+          side flip-flops that load every cycle, and the              with its duty measured at the workload.              specification;
+          window's set register (256 flip-flops) was not                                                                   tests/duty/run.sh
+          listed.
 ========= ================================================= ========= ==================================================== =============================
 
 Also checked and found sound: occupancy of 16 in 18 cycles; LMS capacity of
