@@ -192,3 +192,40 @@ proc eco_report {file design margins before after changes notes} {
   close $channel
   return $text
 }
+
+# Switching ports whose net meets logic with no buffer between: repair after
+# placement can take a port's buffer away as it rebuilds a path. Clock ports
+# and ports under case analysis drive their own trees and are left out.
+proc unbuffered_ports {block skip} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[lsearch -glob -nocase $skip $name] >= 0} continue
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {![llength $cells]} continue
+    if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} continue
+    lappend found $bterm
+  }
+  return $found
+}
+
+proc buffer_port {block bterm cell} {
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $cell -net [$net getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+}

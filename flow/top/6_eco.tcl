@@ -63,6 +63,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# PORT BUFFERS
+set PORT_BUFFER BUFx3_ASAP7_75t_SL
+set UNBUFFERED_SKIP {core_clk reg_clk pix_clk* scan_en}
+set unbuffered [unbuffered_ports $block $UNBUFFERED_SKIP]
+puts "Ports without a buffer: [llength $unbuffered] [lmap bterm $unbuffered {$bterm getName}]"
+if {[llength $unbuffered]} { lappend missed ports }
+
 set changes {}
 set notes {}
 if {![llength $missed]} {
@@ -82,6 +89,7 @@ if {![llength $missed]} {
   if {"hold" in $missed} {
     repair_timing -hold -hold_margin $REPAIR_HOLD_MARGIN {*}$repair_args {*}$hold_args
   }
+  foreach bterm $unbuffered { buffer_port $block $bterm $PORT_BUFFER }
 
   # PLACEMENT
   lassign [lock_unchanged $block $cells] locked put_back
