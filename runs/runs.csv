@@ -20,3 +20,7 @@ top-trial-4,top,8adeef2,route,27.4,,,0,733,,25332,prefix slices; synthesis aims 
 top-trial-5,top,20bb599,route,20.7,,,0,78,,25103,engine adders plain; setup repair on global routes at 10 ps (-26.1 ps after it); 11.7% over capacity; 78 router markers
 top-trial-6,top,20bb599-dirty,route,13.1,,,0,291,,25103,repair after the tree at 10 ps; global route -35.7 ps; stopped at 291 markers after 25 minutes
 top-route-6,top,1042299,final,33.1,0,12.2,0,0,5500.8,24907,synthesis leaves the core_clk to reg_clk crossing out and aims 70 ps inside the period; plain adders; ECO stage from +14.6 to +28.8 ps in the router's timer; sign-off's setup (FF, ADC capture; +36.0 ps at SS) and hold
+top-trial-7,top,29dada5,route,,,,0,634,,25140,release 1.1 RTL with 48 gates; gated nets built first; 14.4% of the die over capacity; 201 clock nets with double spacing; stopped at 634 router markers
+top-trial-8,top,274d4a3,route,,,,0,120,,25140,tree rule at roots only and the engine's slots/products/dither on one gate each; 12.6% over capacity; 120 markers after detailed routing and 378 after routing the marker nets again
+top-trial-9,top,6af1e90,global route,,,,0,,,,one gate for the engine and one for each slice; 11.9% over capacity; stopped before detailed routing
+partition-route-5,partition,ce2a13e,final,30.7,0,10.9,0,0,2774.9,17176,release 1.1: 12 clock gates over 2006 flip-flops; sign-off PASS at 3.09 mW (5.46 mW in release 1.0)
