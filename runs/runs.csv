@@ -24,3 +24,4 @@ top-trial-7,top,29dada5,route,,,,0,634,,25140,release 1.1 RTL with 48 gates; gat
 top-trial-8,top,274d4a3,route,,,,0,120,,25140,tree rule at roots only and the engine's slots/products/dither on one gate each; 12.6% over capacity; 120 markers after detailed routing and 378 after routing the marker nets again
 top-trial-9,top,6af1e90,global route,,,,0,,,,one gate for the engine and one for each slice; 11.9% over capacity; stopped before detailed routing
 partition-route-5,partition,ce2a13e,final,30.7,0,10.9,0,0,2774.9,17176,release 1.1: 12 clock gates over 2006 flip-flops; sign-off PASS at 3.09 mW (5.46 mW in release 1.0)
+top-route-7,top,54ec701,final,37.5,0,10.5,0,0,5549.7,25079,release 1.1: bank gates and 12 register gates; engine ungated; 9.4% over capacity; ECO gave 14 port buffers back; sign-off 53.7 mW (89.3 mW in release 1.0), drop 0.99%

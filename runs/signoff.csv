@@ -1,19 +1,19 @@
 name,figure,value
 placitas_xtc,bench_beam_mpixel_per_s,62.5
 placitas_xtc,bench_older_write_ns,2099.5
-placitas_xtc,cell_area_um2,5500.8
+placitas_xtc,cell_area_um2,5549.7
 placitas_xtc,core_area_um2,61817.3
 placitas_xtc,die_area_um2,62925.9
 placitas_xtc,excepted_endpoints,668
 placitas_xtc,exceptions,16
-placitas_xtc,hold_slack_ns,0.012202
+placitas_xtc,hold_slack_ns,0.010502
 placitas_xtc,max_delays_ns,33.6667
 placitas_xtc,period_ns,0.8889
-placitas_xtc,power_mw,89.2787
-placitas_xtc,setup_slack_ns,0.033071
-placitas_xtc,synth_cells,24907
-placitas_xtc,timed_endpoints,24704
-placitas_xtc,wire_length_um,906631
+placitas_xtc,power_mw,53.6712
+placitas_xtc,setup_slack_ns,0.037539
+placitas_xtc,synth_cells,25079
+placitas_xtc,timed_endpoints,24760
+placitas_xtc,wire_length_um,922019
 xtc_partition,bench_beam_mpixel_per_s,62.5
 xtc_partition,bench_older_write_ns,2099.5
 xtc_partition,cell_area_um2,2774.89
