@@ -11,9 +11,10 @@ height of the window. The block routes on M2 to M6 over the cells' M1 rails
 and brings its supply out on M6 for the top to join from M7.
 
 All figures below come from run partition-route-3 at TAPS 9, which is
-described at the end. The released layout, partition-route-4, keeps this
-floorplan and delays the pix_clk tree at its root for the ADC capture
-(runs/partition-route-4.rst).
+described at the end. The released layouts, partition-route-4 and
+partition-route-5 (release 1.1, with clock gates), keep this floorplan and
+delay the pix_clk tree at its root for the ADC capture
+(runs/partition-route-4.rst, runs/partition-route-5.rst).
 
 Sizes
 -----

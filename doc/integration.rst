@@ -5,9 +5,9 @@ Placitas-XTC is delivered as one hardened block, ``placitas_xtc``, which the
 chip places four times for its 256 beams. The block holds four instances of
 the partition ``xtc_partition`` and eight fakeram_256x128 banks. These notes
 give what chip integration needs beyond the interface document
-(doc/interface.rst). The figures below come from top-route-6 with
-partition-route-4, the layouts signed off in runs/signoff-placitas_xtc-3.txt,
-unless a row names another run.
+(doc/interface.rst). The figures below come from top-route-7 with
+partition-route-5, the layouts of release 1.1 signed off in
+runs/release-1.1.rst, unless a row names another run.
 
 Hand-off views
 --------------
@@ -206,7 +206,9 @@ assumption of this block, and the drop depends on it:
 ======================================== ============ ========== ========== ======================
 Feed                                     Points       VDD drop   VSS drop   Run
 ======================================== ============ ========== ========== ======================
-assumed map, 16 um pads                  648 / 720    1.47%      0.89%      sign-off of
+assumed map, 16 um pads                  648 / 720    0.99%      0.54%      sign-off of
+                                                                            top-route-7
+assumed map, 16 um pads, release 1.0     648 / 720    1.47%      0.89%      sign-off of
                                                                             top-route-6
 one point per bump, on the nearest strap 24 / 24      2.89%      3.30%      runs/handoff-1.rst,
                                                                             top-route-5
@@ -216,6 +218,18 @@ VSS columns moved off the west edge      648 / 648    1.40%      1.91%      runs
 
 The VDD drop peaks at the east edge, the farthest point from a VDD column.
 Chip integration must confirm the map or give the real one.
+
+Clock gates
+-----------
+
+Release 1.1 gates the clocks of 2,006 flip-flops in each partition and
+1,362 at the top, and of each bank's clock pin, with the kit's integrated
+clock gates (ICGx2). Every gate's test enable is scan_en, so scan_en must
+be 1 through every shift and 0 in functional operation, as before. The
+gates sit inside the block's own trees, and the clock insertion table above
+counts the gated registers with the rest. At the bench workload the block
+draws 53.7 mW at TT, the banks' 4 mW each for the drop and the four
+partitions included (runs/power-1.1.rst).
 
 Bank model
 ----------

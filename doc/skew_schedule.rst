@@ -13,18 +13,22 @@ layout scripts and the checks read. The table below shows the same plan.
 Groups
 ------
 
-====== ========================== ============ ================================== ====================
+====== ========================== ============ ================================== ======================
 Group  Clock pins                 Offset at SS Reason                             Measured at SS
-====== ========================== ============ ================================== ====================
-banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    -92.3 to -94.3 ps,
-       fakeram_256x128 banks                   every corner, and the bank reads   mean -93.1 ps, flat
-                                               gain the same time                 on top-route-6 (run
-                                                                                  flat-2)
-====== ========================== ============ ================================== ====================
+====== ========================== ============ ================================== ======================
+banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    -117.3 to -119.5 ps,
+       fakeram_256x128 banks,                  every corner, and the bank reads   mean -118.3 ps, flat
+       behind their clock gates                gain the same time                 on top-route-7
+       in release 1.1                                                             (release 1.1); -92.3
+                                                                                  to -94.3 ps on top-
+                                                                                  route-6 (run flat-2)
+====== ========================== ============ ================================== ======================
 
 Further groups would be added from placed timing, each with its reason.
-None was needed: top-route-6 meets setup and hold at sign-off with the bank
-group alone. The measured column comes from the check on the flat layout,
+None was needed: top-route-6 and top-route-7 meet setup and hold at sign-off
+with the bank group alone. On top-route-7 the route stage's tuning on global
+routes left the group 17 to 20 ps early, inside the 20 ps tolerance. The
+measured column comes from the check on the flat layout,
 with the name of the run that gave it.
 
 pix_clk
