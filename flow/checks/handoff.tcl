@@ -31,6 +31,19 @@ link_design $design
 read_spef $folder/${design}_$lower.spef
 read_sdc $folder/$design.$mode.sdc
 
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1. In the shift mode the scan flops' own enables are held in place
+# of scan_en, so that the gated registers are timed as sign-off times them.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical -quiet */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_enables $pin }
+  }
+  if {![llength $scan_enables]} { error "no scan flop enables found" }
+  set_case_analysis 1 [get_pins $scan_enables]
+}
+
 # PARASITICS
 # Nets without a load (unused adder carries and macro outputs) have no
 # wires. A driver with a load and no parasitics means the SPEF does not fit.
