@@ -231,6 +231,48 @@ counts the gated registers with the rest. At the bench workload the block
 draws 53.7 mW at TT, the banks' 4 mW each for the drop and the four
 partitions included (runs/power-1.1.rst).
 
+Shift-mode constraints
+----------------------
+
+The Liberty of ICGx2 gives three CLK to GCLK arcs: one for both edges with
+no condition, and two for the falling edge only, with the conditions
+``ENA + !ENA*SE`` and ``!ENA*!SE``. A timer that propagates constants
+evaluates these conditions, and where one of them is true it drops the arc
+without a condition, which is the only rising arc. A constant 1 on SE or
+ENA therefore stops every rising edge at the gate, and the registers behind
+it are left unclocked without an error. OpenSTA behaves this way, and so
+does the timer of OpenROAD. The sign-off command reads the kit's sequential
+libraries with the first condition removed, so it times these registers with
+scan_en held at the port.
+
+The hand-off shift constraints hold scan_en at 1 on its loads instead of on
+the port, and leave the gates' SE pins free. A free SE times the same as an
+SE at 1, because the gate then passes the clock whatever ENA does.
+
+============================== ====== ==========
+Pins                           Count  In shift
+============================== ====== ==========
+SE of the scan flops (SDFH)    4,690  1
+scan_en of u_part0 to u_part3  4      1
+SE of the clock gates (ICGx2)  20     free
+scan_en port                   1      free
+============================== ====== ==========
+
+A chip-level timer must hold scan_en in the same way, at these pins and
+never at the block's scan_en pin or on the chip net that drives it, unless
+its ICG Liberty lacks the condition. With the port held, 1,362 gated
+registers and the clock pins of the eight banks are unclocked in shift, and
+the worst setup at SS reads 507.2 ps where sign-off reads 439.6 ps
+(runs/handoff-2.rst). ``make handoff-check`` fails on any unclocked register
+and on any scan flop whose SE is not at the mode's value.
+
+Note that check_setup lists the 20 gates' SE pins as unconstrained
+endpoints in shift. scan_en is static through shift, so they need no check.
+The partitions' scan_en pins have no arcs in their timing views, and the
+value there only states the mode. A chip that times the partitions from
+their netlists must hold the SE pins of the partitions' own scan flops
+instead, since the partition pin would also reach their gates.
+
 Bank model
 ----------
 

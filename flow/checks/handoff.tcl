@@ -31,19 +31,6 @@ link_design $design
 read_spef $folder/${design}_$lower.spef
 read_sdc $folder/$design.$mode.sdc
 
-# The timer passes no rising edge through a clock gate whose test enable is
-# held at 1. In the shift mode the scan flops' own enables are held in place
-# of scan_en, so that the gated registers are timed as sign-off times them.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach pin [get_pins -hierarchical -quiet */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_enables $pin }
-  }
-  if {![llength $scan_enables]} { error "no scan flop enables found" }
-  set_case_analysis 1 [get_pins $scan_enables]
-}
-
 # PARASITICS
 # Nets without a load (unused adder carries and macro outputs) have no
 # wires. A driver with a load and no parasitics means the SPEF does not fit.
@@ -58,6 +45,29 @@ foreach line [split $annotation \n] {
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr bare }
 }
 if {$bare} { error "$bare loaded drivers have no parasitics in ${design}_$lower.spef" }
+
+# SCAN MODE
+# The constraints alone set the mode, so every scan flop must read SE at
+# 1 in shift and at 0 in func
+set scan_level [expr {$mode eq "shift" ? 1 : 0}]
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+set astray 0
+foreach pin $scan_enables {
+  if {[sta::pin_sim_logic_value $pin] ne $scan_level} { incr astray }
+}
+puts "\nScan flops with SE not at $scan_level, mode $mode: $astray of [llength $scan_enables]"
+
+# UNCLOCKED REGISTERS
+# A register that its active edge does not reach is left out of every
+# path, and its figures would pass unseen
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set edge [expr {[regexp {^(SDFL|DFFL)} [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+  if {[get_property $pin arrival_max_$edge] eq "-INF"} { lappend unclocked [get_full_name $pin] }
+}
+puts "Unclocked registers, mode $mode: [llength $unclocked] of [llength $clock_pins]"
+foreach pin [lrange $unclocked 0 9] { puts "  $pin" }
 
 # PATHS
 foreach {check delay} {setup max hold min} {
@@ -77,3 +87,7 @@ foreach {check delay} {setup max hold min} {
   lappend figures $check [format %.2f $worst]
 }
 puts "\nread-back $mode $corner [join $figures { }]"
+
+# VERDICT
+if {![llength $scan_enables] || $astray} { error "$astray of [llength $scan_enables] scan flops not in mode $mode" }
+if {[llength $unclocked]} { error "[llength $unclocked] unclocked registers in mode $mode" }

@@ -13,6 +13,31 @@ read_spef $::env(HANDOFF_DIR)/${DESIGN_NAME}_ss.spef
 set ::clock_tree_built 1
 read_sdc constraints/$DESIGN_NAME.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# SHIFT MODE AT THE SCAN FLOPS
+# The kit's ICG takes its rising CLK to GCLK arc out when SE or ENA is a
+# constant 1, so scan_en held at the port leaves every gated register
+# unclocked in a plain timer. The written file holds scan_en's loads
+# instead, all but the gates' SE pins, which scan_en reaches free.
+set header {}
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $SCAN_ENABLE]
+  set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+  set partitions [get_cells -filter "ref_name == $PARTITION_MASTER" *]
+  set held [concat [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"] \
+              [get_pins -of_objects $partitions -filter "lib_pin_name == $SCAN_ENABLE"]]
+  if {![llength $scan_flops] || [llength $partitions] != [llength $PARTITION_INSTANCES]} {
+    error "[llength $scan_flops] scan flops and [llength $partitions] partitions found"
+  }
+  set_case_analysis 1 [get_pins $held]
+  puts "Shift mode: $SCAN_ENABLE held at [llength $scan_flops] scan flop SE pins and [llength $partitions] partition pins"
+  set header [list \
+    "# Shift mode: $SCAN_ENABLE is 1 throughout shift. It is held at the SE pins of the" \
+    "# [llength $scan_flops] scan flops and at the $SCAN_ENABLE pins of the partitions, not at the" \
+    "# port. The SE pins of the ICGx2 clock gates are left free, because a timer" \
+    "# takes the gate's rising CLK to GCLK arc out when SE is a constant 1."]
+}
+
 set file $::env(HANDOFF_DIR)/$DESIGN_NAME.$mode.sdc
 write_sdc -digits 4 $file
 
@@ -23,5 +48,6 @@ set text [read $channel]
 close $channel
 set channel [open $file w]
 puts $channel "set_units -time ps -capacitance fF"
+foreach line $header { puts $channel $line }
 puts -nonewline $channel $text
 close $channel
