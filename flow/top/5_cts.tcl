@@ -92,49 +92,39 @@ eval $settle_placed
 # that the scheduled offsets hold against either.
 set PARTITION_TOLERANCE 5.0          ;# ps at SS
 set top_mean [mean_arrival [register_clock_pins core_clk] core_clk func_ss]
-set partition_pads 0
-foreach name $PARTITION_INSTANCES {
-  set view [dict get $PARTITION_VIEWS func_ss]
-  set arrival [partition_arrival $name func_ss $view]
-  while {$arrival < $top_mean - $PARTITION_TOLERANCE} {
-    set choice {}
-    foreach cell $PAD_BUFFERS {
-      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/core_clk] \
-        -buffer_name core_clk_pad -net_name core_clk_pad]
-      eval $settle_placed
-      set trial [partition_arrival $name func_ss $view]
-      remove_pad [$block findInst [get_full_name $pad]]
-      if {$choice eq "" || abs($trial - $top_mean) < abs([lindex $choice 1] - $top_mean)} {
-        set choice [list $cell $trial]
-      }
-    }
-    if {abs([lindex $choice 1] - $top_mean) >= abs($arrival - $top_mean)} break
-    set pad [insert_buffer -buffer_cell [lindex $choice 0] -load_pins [get_pins $name/core_clk] \
-      -buffer_name core_clk_pad -net_name core_clk_pad]
-    set_dont_touch $pad
-    incr partition_pads
-    eval $settle_placed
-    set arrival [partition_arrival $name func_ss $view]
-  }
-  puts [format "Partition %s: registers at %.1f ps, the top's at %.1f" $name $arrival $top_mean]
-}
+set partition_pads [pad_partitions func_ss [dict get $PARTITION_VIEWS func_ss] $top_mean $PARTITION_TOLERANCE \
+  $PAD_BUFFERS $settle_placed]
 eval $settle_placed
 puts "Partition pads $partition_pads"
 
 # GATED BRANCHES
 # A branch that still comes early after the tree is padded at its gate up
 # to the mean of the top's registers.
-set GATE_TOLERANCE 10.0              ;# ps at SS
+set GATE_TOLERANCE 5.0               ;# ps at SS
 set top_mean [mean_arrival [register_clock_pins core_clk] core_clk func_ss]
 pad_gate_branches core_clk func_ss $top_mean $GATE_TOLERANCE $PAD_BUFFERS $settle_placed
+
+# LEAVES
+# The tree builder spends skew on a few small leaves, which came out up to
+# 30 ps after the mean next to the banks, while its -max_skew held the rest.
+# Those get stronger cells and the few early ones pads. Trials are timed
+# on the estimate alone and legalized once at the end.
+set LEAF_EARLY 10.0                  ;# ps at SS, against the top's mean
+set LEAF_LATE 12.0
+set LEAF_SIZES {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set top_mean [mean_arrival [register_clock_pins core_clk] core_clk func_ss]
+balance_leaves core_clk func_ss $top_mean $LEAF_EARLY $LEAF_LATE $LEAF_SIZES $PAD_BUFFERS \
+  {estimate_parasitics -placement}
+eval $settle_placed
 
 # SCHEDULED GROUPS
 # Each group gets a balanced tree of its own from a root buffer at the
 # middle of its pins, and its offset is taken against the mean arrival of
-# the registers that talk to its pins. The root is fed from the clock net
-# that brings the group about 15 ps ahead of its offset, and pads in front
-# of the root add the rest. Routing makes these long trees later than the
-# register tree, and the route stage takes pads off again.
+# the balanced registers, as the plan and the flat check take it. The root
+# is fed from the clock net that brings the group about 15 ps ahead of its
+# offset, and pads in front of the root add the rest. The ECO stage sets
+# the pads again on the extracted route, since global routes misjudge these
+# long trees by some 25 ps.
 # The clock port may feed a group over a tap beside the pin, so that the
 # weak driver outside sees one small input more and not the wire.
 set GROUP_ROOT_BUFFER BUFx16f_ASAP7_75t_L
@@ -142,7 +132,7 @@ set GROUP_BUFFERS {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set PORT_TAP_BUFFER BUFx4_ASAP7_75t_L
 set SCHEDULE_TOLERANCE 3.0           ;# ps at SS, on the group's mean
 set FEED_WINDOW 40.0                 ;# ps about the aim that feeds are tried in
-set PAD_ROOM 15.0                    ;# ps of pads kept for the routes to take back
+set PAD_ROOM 15.0                    ;# ps of pads kept for the ECO stage to take back
 
 proc tree_drivers {net} {
   set drivers {}
@@ -170,7 +160,7 @@ dict for {group pins} $scheduled {
   set plan [dict get $skew_schedule $group]
   set clock [dict get $plan clock]
   set offset [dict get $plan offset]
-  set talkers [group_talkers $members]
+  set reference [balanced_reference $clock]
   set port [$block findBTerm $clock]
   set drivers [tree_drivers [$port getNet]]
 
@@ -204,7 +194,7 @@ dict for {group pins} $scheduled {
   # the pads, and not later than the offset
   eval $settle_placed
   set aim [expr {$offset - $PAD_ROOM}]
-  set start [group_offset $members $talkers $clock]
+  set start [group_offset $members $reference $clock]
   set from [clock_arrival [get_pins [pin_name [input_of $root]]] $clock func_ss]
   set best {}
   if {$start <= $offset + $SCHEDULE_TOLERANCE} { set best [list [[$tap findITerm Y] getNet] $start] }
@@ -213,7 +203,7 @@ dict for {group pins} $scheduled {
     if {abs($start + $shift - $aim) > $FEED_WINDOW} continue
     feed $root [$driver getNet]
     eval $settle_placed
-    set trial [group_offset $members $talkers $clock]
+    set trial [group_offset $members $reference $clock]
     if {$trial <= $offset + $SCHEDULE_TOLERANCE && ($best eq "" || abs($trial - $aim) < abs([lindex $best 1] - $aim))} {
       set best [list [$driver getNet] $trial]
     }
@@ -230,9 +220,9 @@ dict for {group pins} $scheduled {
   }
   eval $settle_placed
 
-  set achieved [tune_group $group $plan $members $talkers $root $SCHEDULE_TOLERANCE $PAD_BUFFERS {} $settle_placed]
-  puts [format "Scheduled %s: %d pins fed from %s, offset %+.1f ps against the mean of %d registers that talk to them, plan %+d" \
-    $group [llength $members] [$fed getName] $achieved [llength $talkers] $offset]
+  set achieved [tune_group $group $plan $members $reference $root $SCHEDULE_TOLERANCE $PAD_BUFFERS {} $settle_placed]
+  puts [format "Scheduled %s: %d pins fed from %s, offset %+.1f ps against the registers' mean of %.1f ps, plan %+d" \
+    $group [llength $members] [$fed getName] $achieved $reference $offset]
 }
 
 dict for {group root} $group_roots { hold_group $group $root }

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. eco.tcl]
 source [file join [file dirname [info script]] .. gates.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] .. skew_schedule.tcl]
 set_thread_count $NUM_CORES
 
 # READ DESIGN
@@ -63,6 +65,45 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# SKEW SCHEDULE
+# The pads of each group are set here on the extracted route, which the
+# group's offset must meet within the tolerance. The new pads' short nets
+# are timed without wires until the route below.
+set SCHEDULE_TOLERANCE 3.0           ;# ps at SS, on the group's mean
+set schedule_edits {}
+dict for {group plan} $skew_schedule {
+  set members [group_members $group $plan]
+  set reference [balanced_reference [dict get $plan clock]]
+  set offset [group_offset $members $reference [dict get $plan clock]]
+  puts [format "Scheduled %s on the route: offset %+.1f ps against the registers' mean of %.1f ps, plan %+d" \
+    $group $offset $reference [dict get $plan offset]]
+  if {abs($offset - [dict get $plan offset]) > $SCHEDULE_TOLERANCE} {
+    dict set schedule_edits $group [list $plan $members $reference]
+  }
+}
+if {[dict size $schedule_edits]} { lappend missed schedule }
+
+# CLOCK BALANCE
+# Routing moves partition pins and some leaves against the mean of the
+# top's registers, by up to 15 ps in top-trial-10. The stage brings them
+# back within the tree stage's tolerances on the extracted route.
+set PARTITION_VIEW [lsearch -inline -glob $ADDITIONAL_LIBS *$PARTITION_MASTER*]
+set PARTITION_TOLERANCE 5.0          ;# ps at SS
+set LEAF_EARLY 10.0
+set LEAF_LATE 12.0
+set LEAF_SIZES {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set top_mean [mean_arrival [register_clock_pins core_clk] core_clk func_ss]
+set clock_off 0
+foreach name $PARTITION_INSTANCES {
+  if {[partition_arrival $name func_ss $PARTITION_VIEW] < $top_mean - $PARTITION_TOLERANCE} { incr clock_off }
+}
+dict for {name pins} [register_leaves core_clk] {
+  set arrival [pins_mean_arrival $pins core_clk func_ss]
+  if {$arrival > $top_mean + $LEAF_LATE || $arrival < $top_mean - $LEAF_EARLY} { incr clock_off }
+}
+puts "Partitions and leaves off the top's mean of [format %.1f $top_mean] ps: $clock_off"
+if {$clock_off} { lappend missed clocks }
+
 # PORT BUFFERS
 set PORT_BUFFER BUFx3_ASAP7_75t_SL
 set UNBUFFERED_SKIP {core_clk reg_clk pix_clk* scan_en}
@@ -83,6 +124,15 @@ if {![llength $missed]} {
   lassign [layout_state $block] cells nets
   set unwired [unwired_nets $block]
   global_route -start_incremental
+  if {"clocks" in $missed} {
+    set partition_pads [pad_partitions func_ss $PARTITION_VIEW $top_mean $PARTITION_TOLERANCE $PAD_BUFFERS {}]
+    lassign [balance_leaves core_clk func_ss $top_mean $LEAF_EARLY $LEAF_LATE $LEAF_SIZES $PAD_BUFFERS {}] resized padded
+    lappend notes [format "Clock balance: %d partition pads, %d leaves resized, %d leaf pads" \
+      $partition_pads $resized $padded]
+    set slacks [scene_slacks $SCENES]
+    lappend missed {*}[missed_margins $slacks $REPAIR_SETUP_MARGIN $REPAIR_HOLD_MARGIN]
+    set missed [lsort -unique $missed]
+  }
   if {"setup" in $missed} {
     repair_timing -setup -setup_margin $REPAIR_SETUP_MARGIN -skip_pin_swap {*}$repair_args
   }
@@ -90,6 +140,14 @@ if {![llength $missed]} {
     repair_timing -hold -hold_margin $REPAIR_HOLD_MARGIN {*}$repair_args {*}$hold_args
   }
   foreach bterm $unbuffered { buffer_port $block $bterm $PORT_BUFFER }
+  dict for {group edit} $schedule_edits {
+    lassign $edit plan members reference
+    set root [$block findInst ${group}_clock_root]
+    set achieved [tune_group $group $plan $members $reference $root $SCHEDULE_TOLERANCE $PAD_BUFFERS {} {}]
+    hold_group $group $root
+    lappend notes [format "Scheduled %s: %+.1f ps against the registers before routing, plan %+d" \
+      $group $achieved [dict get $plan offset]]
+  }
 
   # PLACEMENT
   lassign [lock_unchanged $block $cells] locked put_back
@@ -150,6 +208,13 @@ if {![llength $missed]} {
   # TIMING AFTER
   time_extracted $SPEF
   set after [scene_slacks $SCENES]
+  dict for {group plan} $skew_schedule {
+    set members [group_members $group $plan]
+    set reference [balanced_reference [dict get $plan clock]]
+    set offset [group_offset $members $reference [dict get $plan clock]]
+    puts [format "Scheduled %s after the ECO: offset %+.1f ps, plan %+d" $group $offset [dict get $plan offset]]
+    lappend notes [format "Scheduled %s after routing: %+.1f ps, plan %+d" $group $offset [dict get $plan offset]]
+  }
   puts "After ECO:"
   report_worst_slack -max
   report_worst_slack -min

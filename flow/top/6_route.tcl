@@ -110,23 +110,16 @@ detailed_placement
 check_placement -verbose
 
 # SKEW SCHEDULE ON GLOBAL ROUTES
-# The groups' own trees are long and sparse, and their routes move them
-# against the register tree, so their pads are tuned again here.
-set PAD_BUFFERS {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set SCHEDULE_TOLERANCE 3.0           ;# ps at SS, on the group's mean
-set open_edit {global_route -start_incremental}
-set settle_routed {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
+# Global routes read the groups' long trees some 25 ps later than the
+# extracted route does (top-route-7 took a 25 ps pad off here and came out
+# 15 ps early), so the offset is only reported. The ECO stage sets the pads
+# on the extracted route.
 estimate_parasitics -global_routing
 dict for {group plan} $skew_schedule {
   set members [group_members $group $plan]
-  set talkers [group_talkers $members]
-  set before [group_offset $members $talkers [dict get $plan clock]]
-  set root [$block findInst ${group}_clock_root]
-  set achieved [tune_group $group $plan $members $talkers $root $SCHEDULE_TOLERANCE $PAD_BUFFERS \
-    $open_edit $settle_routed]
-  hold_group $group $root
-  puts [format "Scheduled %s on global routes: offset %+.1f ps, %+.1f before tuning, plan %+d" \
-    $group $achieved $before [dict get $plan offset]]
+  set reference [balanced_reference [dict get $plan clock]]
+  puts [format "Scheduled %s on global routes: offset %+.1f ps, plan %+d" \
+    $group [group_offset $members $reference [dict get $plan clock]] [dict get $plan offset]]
 }
 route_globally $CONGESTION_REPORT " after repair"
 estimate_parasitics -global_routing

@@ -210,21 +210,16 @@ proc group_entries {members} {
   return $entries
 }
 
-proc group_talkers {members} {
-  set talkers {}
-  foreach iterm $members {
-    foreach pin [talking_registers [[$iterm getInst] getName] [[$iterm getMTerm] getName]] {
-      dict set talkers [get_full_name $pin] $pin
-    }
-  }
-  return [dict values $talkers]
+# Offset in ps at SS of the group's mean arrival against a reference, the
+# mean arrival of the balanced registers, as the plan states it. Pads at a
+# group's root don't move the registers, so the reference is taken once.
+proc group_offset {members reference clock} {
+  set arrival [mean_arrival [lmap iterm $members {get_pins [pin_name $iterm]}] $clock func_ss]
+  return [expr {$arrival - $reference}]
 }
 
-# Offset in ps at SS of the group's mean arrival against the mean of the
-# registers that talk to it
-proc group_offset {members talkers clock} {
-  set arrival [mean_arrival [lmap iterm $members {get_pins [pin_name $iterm]}] $clock func_ss]
-  return [expr {$arrival - [mean_arrival $talkers $clock func_ss]}]
+proc balanced_reference {clock} {
+  return [mean_arrival [register_clock_pins $clock] $clock func_ss]
 }
 
 # Pads stand between the feeding net and the group's root buffer, the
@@ -270,18 +265,18 @@ proc last_pad {group root} {
 # early. Each edit runs between the commands open and settle, which bring
 # the parasitics up to date; they must be so on the call. Returns the
 # offset reached.
-proc tune_group {group plan members talkers root tolerance pad_cells open settle} {
+proc tune_group {group plan members reference root tolerance pad_cells open settle} {
   release_group $group $root
   set clock [dict get $plan clock]
   set target [dict get $plan offset]
-  set offset [group_offset $members $talkers $clock]
+  set offset [group_offset $members $reference $clock]
   while {$offset > $target + $tolerance} {
     set pad [last_pad $group $root]
     if {$pad eq "NULL"} break
     eval $open
     remove_pad $pad
     eval $settle
-    set offset [group_offset $members $talkers $clock]
+    set offset [group_offset $members $reference $clock]
   }
   while {$offset < $target - $tolerance} {
     set choice {}
@@ -289,7 +284,7 @@ proc tune_group {group plan members talkers root tolerance pad_cells open settle
       eval $open
       set pad [add_pad $group $cell $root]
       eval $settle
-      set trial [group_offset $members $talkers $clock]
+      set trial [group_offset $members $reference $clock]
       eval $open
       remove_pad $pad
       eval $settle
@@ -301,7 +296,7 @@ proc tune_group {group plan members talkers root tolerance pad_cells open settle
     eval $open
     add_pad $group [lindex $choice 0] $root
     eval $settle
-    set offset [group_offset $members $talkers $clock]
+    set offset [group_offset $members $reference $clock]
   }
   return $offset
 }
@@ -337,4 +332,137 @@ proc hold_group {group root} {
     set_dont_touch [get_nets [[$driver getNet] getName]]
     set driver [[[input_of [$driver getInst]] getNet] getFirstOutput]
   }
+}
+
+# BALANCING
+# Each edit below is followed by the command settle, which brings the
+# parasitics up to date. Pads go in front of a pin, the best of the cells
+# each time, while that brings the arrival nearer the reference.
+proc pad_pin {pin_name measure reference pad_cells settle buffer_name} {
+  set arrival [eval $measure]
+  set pads 0
+  while {1} {
+    set choice {}
+    foreach cell $pad_cells {
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+        -buffer_name $buffer_name -net_name $buffer_name]
+      eval $settle
+      set trial [eval $measure]
+      remove_pad [[ord::get_db_block] findInst [get_full_name $pad]]
+      eval $settle
+      if {$choice eq "" || abs($trial - $reference) < abs([lindex $choice 1] - $reference)} {
+        set choice [list $cell $trial]
+      }
+    }
+    if {abs([lindex $choice 1] - $reference) >= abs($arrival - $reference)} break
+    set pad [insert_buffer -buffer_cell [lindex $choice 0] -load_pins [get_pins $pin_name] \
+      -buffer_name $buffer_name -net_name $buffer_name]
+    set_dont_touch $pad
+    incr pads
+    eval $settle
+    set arrival [eval $measure]
+  }
+  return [list $pads $arrival]
+}
+
+# Partitions whose registers come earlier than the reference by more than
+# the tolerance get pads at their clock pins. Returns the pads added.
+proc pad_partitions {scene view reference tolerance pad_cells settle} {
+  global PARTITION_INSTANCES
+  set pads 0
+  foreach name $PARTITION_INSTANCES {
+    set measure [list partition_arrival $name $scene $view]
+    set arrival [eval $measure]
+    set start $arrival
+    if {$arrival < $reference - $tolerance} {
+      lassign [pad_pin $name/core_clk $measure $reference $pad_cells $settle core_clk_pad] added arrival
+      incr pads $added
+    }
+    puts [format "Partition %s: registers at %.1f ps, %.1f before, the top's at %.1f" $name $arrival $start $reference]
+  }
+  return $pads
+}
+
+# Leaves of the top's register tree: each buffer that drives the clock pins
+# of registers, with those pins
+proc register_leaves {clock} {
+  set leaves {}
+  foreach pin [register_clock_pins $clock] {
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    dict lappend leaves [$inst getName] $pin
+  }
+  return $leaves
+}
+
+proc buffer_above {inst} {
+  set driver [[[input_of $inst] getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  set parent [$driver getInst]
+  if {![string match clkbuf_* [$parent getName]]} { return NULL }
+  return $parent
+}
+
+# The tree builder leaves some small leaves late, and a few early. A late
+# leaf gets a stronger cell at its driver, or else at the buffer above it
+# when that buffer's other leaves can take the gain; an early leaf gets
+# pads in front of its driver. Returns {resized padded}.
+proc balance_leaves {clock scene reference early late sizes pad_cells settle} {
+  set db [ord::get_db]
+  set leaves [register_leaves $clock]
+  set resized 0
+  set padded 0
+  set lines {}
+  dict for {name pins} $leaves {
+    set inst [[ord::get_db_block] findInst $name]
+    set measure [list pins_mean_arrival $pins $clock $scene]
+    set arrival [eval $measure]
+    if {$arrival eq ""} continue
+    set start $arrival
+    if {$arrival > $reference + $late} {
+      foreach candidate [list $inst [buffer_above $inst]] {
+        if {$candidate eq "NULL" || $arrival <= $reference + $late} continue
+        set own [[$candidate getMaster] getName]
+        set index [lsearch $sizes $own]
+        if {$index < 0} continue
+        set siblings {}
+        if {$candidate ne $inst} {
+          dict for {other other_pins} $leaves {
+            set other_inst [[ord::get_db_block] findInst $other]
+            if {$other ne $name && [buffer_above $other_inst] eq $candidate} { lappend siblings $other_pins }
+          }
+        }
+        set best [list $own $arrival]
+        foreach master [lrange $sizes [expr {$index + 1}] end] {
+          $candidate swapMaster [$db findMaster $master]
+          eval $settle
+          set trial [eval $measure]
+          set fits 1
+          foreach other_pins $siblings {
+            if {[pins_mean_arrival $other_pins $clock $scene] < $reference - $early} { set fits 0 }
+          }
+          if {$fits && abs($trial - $reference) < abs([lindex $best 1] - $reference)} {
+            set best [list $master $trial]
+          }
+        }
+        $candidate swapMaster [$db findMaster [lindex $best 0]]
+        eval $settle
+        if {[lindex $best 0] ne $own} { incr resized }
+        set arrival [eval $measure]
+      }
+    } elseif {$arrival < $reference - $early} {
+      set input [pin_name [input_of $inst]]
+      lassign [pad_pin $input $measure $reference $pad_cells $settle clock_leaf_pad] added arrival
+      incr padded $added
+    }
+    if {$arrival ne $start} {
+      lappend lines [format "  %-36s %4d registers %7.1f -> %7.1f ps" $name [llength $pins] $start $arrival]
+    }
+  }
+  puts [format "Leaves of %s at %s against %.1f ps, %d resized and %d pads:" $clock $scene $reference $resized $padded]
+  foreach line $lines { puts $line }
+  return [list $resized $padded]
 }
