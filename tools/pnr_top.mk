@@ -11,10 +11,12 @@ PARTITION_LIB ?= build/xtc_partition/views/xtc_partition_ss.lib
 PARTITION_FAST_LIB ?= build/xtc_partition/views/xtc_partition_ff.lib
 PARTITION_GDS ?= build/xtc_partition/final.gds
 
-# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. With the gated
-# trees, double spacing on half of the levels took 201 clock nets (9,000 um) into the crowded
-# channels between the bank pairs, so only the roots get it
-TOP_CTS_ARGS := -max_skew 40 -apply_ndr root_only
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. At 40 ps the top's
+# registers spread over 58 ps after the tree and 76 ps after routing (top-route-7); at 20 over 44
+# and 52 (top-trial-10), and 10 gave no less. With the gated trees, double spacing on half of the
+# levels took 201 clock nets (9,000 um) into the crowded channels between the bank pairs, so only
+# the roots get it
+TOP_CTS_ARGS := -max_skew 20 -apply_ndr root_only
 
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
   SYNTH_NETLIST_FILES=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) SDC_SHIFT_FILE=$(TOP_SHIFT_SDC) \
@@ -65,10 +67,10 @@ $(TOP)/5_cts.sum: $(TOP)/4_place.odb $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(TO
   flow/skew_schedule.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
 	$(top_checksums)
 $(TOP)/6_route.sum: $(TOP)/5_cts.odb $(TOP_FLOW)/6_route.tcl $(TOP_FLOW)/clocks.tcl \
-  $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
+  flow/skew_schedule.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
 	$(top_checksums)
 $(TOP)/6_eco.sum: $(TOP)/6_route.odb $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(TOP_FLOW)/6_eco.tcl flow/eco.tcl flow/gates.tcl \
-  $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
+  $(TOP_FLOW)/clocks.tcl flow/skew_schedule.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
 	$(top_checksums)
 $(TOP)/7_finish.sum: $(TOP)/6_eco.odb $(TOP_FLOW)/7_finish.tcl $(TOP_FLOW)/clocks.tcl \
   $(TOP_FLOW)/settings.tcl $(TOP_SDC_ALL) FORCE
