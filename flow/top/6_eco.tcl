@@ -104,6 +104,49 @@ dict for {name pins} [register_leaves core_clk] {
 puts "Partitions and leaves off the top's mean of [format %.1f $top_mean] ps: $clock_off"
 if {$clock_off} { lappend missed clocks }
 
+# SLEW
+# Routing can leave a net over the slew limit, since repair on global
+# routes leaves design repair out (top-route-8: rebuffer22290/A at 363.6 ps
+# against 320 ps, behind a BUFx3 and 53 um of wire). Design repair here
+# would buffer some 2,000 nets by its own estimate, so each pin over the
+# limit gets a stronger buffer at its driver, or a buffer of its own.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+proc repair_slew {pins sizes pin_buffer} {
+  set db [ord::get_db]
+  set edits 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    set fixed 0
+    if {[regexp {^BUF\w+_ASAP7_75t_(\w+)$} $master -> flavor] && [set index [lsearch $sizes [regsub {_ASAP7_75t_\w+$} $master {}]]] >= 0} {
+      foreach size [lrange $sizes [expr {$index + 1}] end] {
+        $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$flavor]
+        incr edits
+        if {$name ni [slew_violators]} { set fixed 1; break }
+      }
+    }
+    if {!$fixed} {
+      insert_buffer -buffer_cell $pin_buffer -load_pins $pin -buffer_name slew_buffer -net_name slew_net
+      incr edits
+    }
+  }
+  return $edits
+}
+set SLEW_SIZES {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+set SLEW_BUFFER BUFx4_ASAP7_75t_R
+set slew_pins [slew_violators]
+puts "Pins over the slew limit: [llength $slew_pins] $slew_pins"
+if {[llength $slew_pins]} { lappend missed slew }
+
 # PORT BUFFERS
 set PORT_BUFFER BUFx3_ASAP7_75t_SL
 set UNBUFFERED_SKIP {core_clk reg_clk pix_clk* scan_en}
@@ -132,6 +175,11 @@ if {![llength $missed]} {
     set slacks [scene_slacks $SCENES]
     lappend missed {*}[missed_margins $slacks $REPAIR_SETUP_MARGIN $REPAIR_HOLD_MARGIN]
     set missed [lsort -unique $missed]
+  }
+  if {"slew" in $missed} {
+    set edits [repair_slew $slew_pins $SLEW_SIZES $SLEW_BUFFER]
+    lappend notes [format "Slew: %d pins over the limit, %d edits, %d pins over after them" \
+      [llength $slew_pins] $edits [llength [slew_violators]]]
   }
   if {"setup" in $missed} {
     repair_timing -setup -setup_margin $REPAIR_SETUP_MARGIN -skip_pin_swap {*}$repair_args
