@@ -228,8 +228,8 @@ Each cycle frame_ctrl looks at the heads of the FIFOs:
   the slice is idle (at most 7 cycles later). The bank swap, if any, applies
   to this pass.
 - If every included group has a head and the frame-start flags disagree, or
-  one included group has had a head for 36 cycles while another has none,
-  one frame is lost. FRAMES_LOST counts it once. Every included group that
+  one included group has had a head for 36 cycles since the last pass
+  started while another has none, one frame is lost. FRAMES_LOST counts it once. Every included group that
   has a head then discards that head, whether it is a frame start or not,
   and every later set up to its next frame start. A group that had no head
   leaves the included set. The included groups then start together at the
@@ -267,6 +267,56 @@ pix_clk edge that completes the last of its sets. The scan sequencer must
 therefore hold these inputs from the pix_clk edge that completes a set until
 40 core_clk cycles later; the imaging system holds zone and kind for a whole
 frame. ``seq_flyback`` is registered too and acts two cycles after the pins.
+
+Raster scan
+-----------
+
+The block serves a raster scan of lines. A frame is one line, and every
+line is followed by a flyback. The figures below are those the block is
+designed for and the workload run exercises.
+
+=========================== ================= =======================================
+Figure                      Value             Reason
+=========================== ================= =======================================
+line                        256 sets          16 sets in each of the 16 zones
+                            (4,096 ns)
+flyback                     at least 290      the copy completes in one flyback
+                            core_clk cycles   (Flyback copy)
+                            (257.8 ns)
+frame mix                   4 imaging,        one learning frame of each kind, so
+                            1 blanked and     the shadow bank is NEWER by the next
+                            1 calibration     frame start
+                            in 6 frames
+pix_clk tolerance           0.1% between      the groups' receivers lock to one
+                            any two groups    reference, within this margin
+line start                  within one        every group samples the scan
+                            pix_clk cycle     sequencer's line trigger on its own
+                                              pix_clk
+longest line                3,000 sets        the faster group's FIFO must not
+                                              fill (below)
+=========================== ================= =======================================
+
+A group whose pix_clk runs faster than the slowest included group's
+completes its sets earlier by 8 x (T_slow - T_fast) per set, 16 ps at 0.1%.
+Passes follow the slowest group, so the sets that the faster group gains
+stay in its FIFO. The 36-cycle rule of frame control does not bound this,
+because a head's wait starts again at every pass. The FIFO of four sets is
+full once the faster group leads by about 55 ns, three and a half set
+periods, with the pointers' synchronization counted. The bench measured
+this at 0.1%: pixel errors began at set 3,443 of the line. We state 3,000
+sets (48 ns of lead) as the longest line. Since the line trigger starts
+every line afresh, the difference does not add up from line to line.
+
+Beyond the longest line the faster group's FIFO overflows. Its newest set
+is dropped, FRAMES_LOST does not count it, and every later pass of that
+line pairs the group's set n+1 with the others' set n. The next frame-start
+pass aligns the groups again.
+
+At the line rate the block runs a pass in 16 of every 18 core_clk cycles
+and makes 62.5 Mpixel/s per beam while a line streams. Over a line and its
+shortest flyback the average is 62.5 x 4,096 / 4,353.8 = 58.8 Mpixel/s per
+beam. A group whose pix_clk runs slower than 2 ns paces every group, so the
+rate while streaming is 62.5 x 2 ns / T for the slowest period T.
 
 Pipeline and latency
 --------------------

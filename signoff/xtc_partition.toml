@@ -141,6 +141,11 @@ to = ["u_part_config.pcfg_rdata"]
 reason = "read data held while the acknowledge is high, and taken in core_clk under the synchronized acknowledge"
 
 # POWER
+# Activity of the workload run's throughput window
+[power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
+
 # Release 1.1's conservative projection with clock gating (specification, "Clock gating")
 [[goal]]
 figure = "power_mw"

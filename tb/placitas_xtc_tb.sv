@@ -26,6 +26,7 @@ module placitas_xtc_tb;
   real     core_high = 0.444;
   real     core_low = 0.445;
   real     pix_phase[GROUPS];
+  real     pix_period[GROUPS];
   real     reg_phase = 0.0;
   real     watchdog_us = 400.0;
   bit      clocks_go = 0;
@@ -117,6 +118,8 @@ module placitas_xtc_tb;
   realtime   core_window_start = 0;
   realtime   loose_until[GROUPS];
   int        pix_cycle[GROUPS];
+  realtime   pix_edge_at[GROUPS];       // the last rising edge
+  int        pix_base[GROUPS];          // own count less the line count, set at each line start
   realtime   host_issue = 0;
   realtime   host_ack = 0;
   int        host_cycles = 0;
@@ -157,12 +160,18 @@ module placitas_xtc_tb;
     forever #(REG_PERIOD / 2) reg_clk = ~reg_clk;
   end
 
+  // A group's period may change between lines, within the tolerance between groups.
   for (genvar g = 0; g < GROUPS; g++) begin : pix_clocks
     initial begin
+      real high;
       pix_clk[g] = 0;
       wait (clocks_go);
       #(pix_phase[g]);
-      forever #(PIX_PERIOD / 2) pix_clk[g] = ~pix_clk[g];
+      forever begin
+        high = $floor(pix_period[g] * 500.0 + 0.5) / 1000.0;
+        #(pix_period[g] - high) pix_clk[g] = 1;
+        #(high) pix_clk[g] = 0;
+      end
     end
   end
 
@@ -177,6 +186,7 @@ module placitas_xtc_tb;
   // ADC GROUPS
   typedef struct {
     int         cycle;
+    bit         valid;
     bit         sof;
     bit [191:0] data;
     int         frame;
@@ -190,12 +200,12 @@ module placitas_xtc_tb;
     int values[BEAMS];
     if (adc_stream[g].size() > 0 && adc_stream[g][0].cycle <= pix_cycle[g]) begin
       adc_word_t word = adc_stream[g].pop_front();
-      adc_valid[g] = 1;
+      adc_valid[g] = word.valid;
       adc_sof[g] = word.sof;
       adc_data[g] = word.data;
       for (int i = 0; i < BEAMS; i++) values[i] = int'(word.data[12*i +: 12]);
-      model.sample(g, word.sof, values, word.frame, word.index, $realtime);
-      last_sample_time = $realtime;
+      model.sample(g, word.valid, word.sof, values, word.frame, word.index, $realtime);
+      if (word.valid) last_sample_time = $realtime;
     end else begin
       adc_valid[g] = 0;
       adc_sof[g] = rnd() & 1;
@@ -206,20 +216,47 @@ module placitas_xtc_tb;
   for (genvar g = 0; g < GROUPS; g++) begin : adc_drivers
     always @(posedge pix_clk[g]) begin
       pix_cycle[g] = pix_cycle[g] + 1;
+      pix_edge_at[g] = $realtime;
       #(ADC_DELAY);
       drive_adc(g);
     end
   end
 
+  // LINE COUNT
+  // Frames are scheduled in one count for all groups. Each group keeps its own edges, and at every
+  // line start its count is matched to the line count again, so that periods that differ between
+  // groups do not add up from line to line.
+  function automatic int line_cycle(int g);
+    return pix_cycle[g] - pix_base[g];
+  endfunction
+
   function automatic int latest_pix_cycle();
     int high = 0;
-    for (int g = 0; g < GROUPS; g++) if (pix_cycle[g] > high) high = pix_cycle[g];
+    for (int g = 0; g < GROUPS; g++) if (line_cycle(g) > high) high = line_cycle(g);
     return high;
   endfunction
 
   task automatic wait_pix(int g, int cycle);
-    while (pix_cycle[g] < cycle) @(posedge pix_clk[g]);
+    while (line_cycle(g) < cycle) @(posedge pix_clk[g]);
   endtask
+
+  // The line trigger is the earliest time at which a group reaches line cycle 'start', and every
+  // group starts at its own first edge at or after it. With equal periods that edge is cycle
+  // 'start' itself in every group.
+  function automatic void line_trigger(int start);
+    realtime due;
+    realtime trigger = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      due = pix_edge_at[g] + (start - line_cycle(g)) * pix_period[g];
+      if (g == 0 || due < trigger) trigger = due;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      int ahead = 0;
+      if (trigger > pix_edge_at[g])
+        ahead = int'($ceil((trigger - pix_edge_at[g]) / pix_period[g] - 1.0e-6));
+      pix_base[g] = pix_cycle[g] + ahead - start;
+    end
+  endfunction
 
   // FRAMES
   int        frame_count = 0;
@@ -237,7 +274,6 @@ module placitas_xtc_tb;
   int        release_group = -1;        // pix reset released just before its frame
   int        frame_shift[GROUPS];       // pix_clk cycles added to a group's frame start
   bit        waiting_lead = 1;          // groups outside the passes start early
-  real       delivered_ns = 0.0;
 
   function automatic int sample_value(int mode, int g, int b, int k);
     case (mode)
@@ -287,6 +323,7 @@ module placitas_xtc_tb;
     int        gap;
     int        delay;
     bit        sof_each;                // every set is a frame start
+    bit        holes;                   // samples without valid in and between sets
   } frame_request_t;
 
   frame_request_t frame_requests[$];
@@ -295,10 +332,10 @@ module placitas_xtc_tb;
 
   task automatic run_frame(int kind, int zone, bit [63:0] blank, int sets = 8,
                            int mode = MODE_RANDOM, int fly = 320, int drain = 100,
-                           int gap = 8, int delay = 4, bit sof_each = 0);
+                           int gap = 8, int delay = 4, bit sof_each = 0, bit holes = 0);
     int ticket = frames_posted;
     frames_posted++;
-    frame_requests.push_back('{kind, zone, blank, sets, mode, fly, drain, gap, delay, sof_each});
+    frame_requests.push_back('{kind, zone, blank, sets, mode, fly, drain, gap, delay, sof_each, holes});
     while (frames_done <= ticket) @(negedge core_clk);
   endtask
 
@@ -318,6 +355,7 @@ module placitas_xtc_tb;
       model.add_frame(id, request.kind, request.zone, request.blank);
       start = latest_pix_cycle() + request.delay;
       if (frame_end_cycle + request.gap > start) start = frame_end_cycle + request.gap;
+      line_trigger(start);
       for (int g = 0; g < GROUPS; g++) begin
         // Groups outside the passes start three cycles early, so that their
         // frame start is held when the others arrive.
@@ -330,7 +368,20 @@ module placitas_xtc_tb;
           end
           for (int k = 0; k < SET_SAMPLES; k++) begin
             adc_word_t word;
-            word.cycle = cycle;
+            if (request.holes)
+              for (int n = 0; n < holes_before(s, k); n++) begin
+                adc_word_t hole;
+                hole.cycle = cycle + pix_base[g];
+                hole.valid = 0;
+                hole.sof = (n == 0);
+                hole.frame = id;
+                hole.index = s;
+                for (int i = 0; i < 6; i++) hole.data[32*i +: 32] = rnd();
+                adc_stream[g].push_back(hole);
+                cycle++;
+              end
+            word.cycle = cycle + pix_base[g];
+            word.valid = 1;
             word.sof = ((s == 0 || request.sof_each) && k == 0 && g != lose_sof_group);
             word.frame = id;
             word.index = s;
@@ -345,7 +396,6 @@ module placitas_xtc_tb;
       frame_start_cycle = start;
       frame_end_cycle = last;
       scheduled_frame = id;
-      delivered_ns += request.sets * SET_SAMPLES * PIX_PERIOD;
       if (release_group >= 0) begin
         automatic int g = release_group;
         release_group = -1;
@@ -364,6 +414,18 @@ module placitas_xtc_tb;
       frames_done++;
     end
   end
+
+  // Samples without valid, the same in every group, so that no group falls behind: two before the
+  // frame start and between sets, one after the first sample of a set and some in the middle. The
+  // first sample of each gap carries adc_sof.
+  function automatic int holes_before(int set, int k);
+    case (set % 4)
+      0:       return (k == 0) ? 2 : 0;
+      1:       return (k == 1) ? 1 : 0;
+      2:       return (k == 3 || k == 6) ? 1 : 0;
+      default: return (k == 0 || k == 5) ? 2 : 0;
+    endcase
+  endfunction
 
   task automatic wait_scheduled(int id);
     while (scheduled_frame < id) @(negedge core_clk);
@@ -388,6 +450,7 @@ module placitas_xtc_tb;
 
   always @(negedge core_clk) begin
     if (checking) check_outputs();
+    count_pixels();
   end
 
   function automatic void check_outputs();
@@ -410,6 +473,7 @@ module placitas_xtc_tb;
       pass_seen = $realtime;
       in_pass = 1;
       pass_beam = 0;
+      place_window();
     end
     if (!in_pass) return;
 
@@ -447,6 +511,47 @@ module placitas_xtc_tb;
       model.pass_end();
       in_pass = 0;
     end
+  endfunction
+
+  // THROUGHPUT
+  // Valid pixels are counted at the pins in every core_clk cycle, over the streaming part of a run
+  // and over a window of whole set periods. The window opens in the middle of the gap before a
+  // chosen pass, so that the pass grid may move by a cycle against it at either end.
+  localparam real SET_PERIOD = SET_SAMPLES * PIX_PERIOD;
+
+  int      window_frame = -1;
+  int      window_set = 0;
+  int      window_sets = 0;
+  realtime window_from = 0;
+  realtime window_to = 0;
+  bit      window_closed = 0;
+  int      window_pixels = 0;
+  bit      streaming = 0;
+  realtime stream_from = 0;
+  realtime stream_to = 0;
+  int      stream_pixels = 0;
+
+  function automatic void place_window();
+    if (window_to == 0 && model.pass_frame == window_frame && model.pass_index == window_set) begin
+      window_from = $realtime - 1.5 * core_period;
+      window_to = window_from + window_sets * SET_PERIOD;
+    end else if (window_to > 0 && !window_closed && $realtime > window_to) begin
+      window_closed = 1;
+      if (model.pass_frame != window_frame)
+        fail($sformatf("the window ends at %0.3f ns after its frame %0d", window_to, window_frame));
+    end
+  endfunction
+
+  function automatic void count_pixels();
+    int seen = 0;
+    for (int g = 0; g < GROUPS; g++) if (pixel_valid[g] === 1'b1) seen++;
+    if (streaming) stream_pixels += seen;
+    if ($realtime >= window_from && $realtime < window_to) window_pixels += seen;
+  endfunction
+
+  function automatic real beam_rate(int pixels, realtime from, realtime to);
+    if (to <= from) return 0.0;
+    return pixels / real'(GROUPS * BEAMS) / (to - from) * 1000.0;
   endfunction
 
   logic    ack_sampled = 1'b0;
@@ -703,19 +808,50 @@ module placitas_xtc_tb;
   endtask
 
   // THE RUNS
+  // Lines of the raster scan
+  // Twelve lines in two rounds of the frame mix, each followed by the shortest flyback. In the first
+  // round the pix_clk periods differ within the tolerance between groups and the slowest paces the
+  // passes. In the second every period is 2 ns, and the window lies in its calibration line, which
+  // carries the LMS updates.
+  localparam int LINE_SETS = 256;
+  localparam int FLYBACK   = 290;
+
   task automatic test_workload();
-    int zone = rnd_range(0, 15);
-    int step = rnd_range(32, 36);
-    int kinds[8] = '{0, 2, 2, 1, 3, 2, 0, 1};
-    int pixels_before;
+    int        zone = rnd_range(0, 15);
+    int        step = rnd_range(32, 36);
+    int        kinds[12] = '{0, 1, 0, 0, 2, 0, 0, 1, 3, 0, 2, 0};
+    real       slow[GROUPS] = '{2.000, 2.001, 2.002, 2.002};
+    int        turn = rnd_range(0, GROUPS - 1);
     bit [63:0] blank;
+    int        next;
+    int        applied;
+    int        dropped;
     warm_up(zone, step, 1, STYLE_NORMAL, 1);
-    pixels_before = model.pixels_checked;
-    delivered_ns = 0.0;
-    for (int f = 0; f < 14; f++) begin
+
+    window_frame = frame_count + 10;
+    window_set = 32;
+    window_sets = 192;
+    streaming = 1;
+    stream_from = $realtime;
+    for (int line = 0; line < 12; line++) begin
       blank = random_blank(3, 4'hF);
-      run_frame(kinds[f % 8], zone, blank, rnd_range(6, 10), MODE_RANDOM, 320);
+      for (int g = 0; g < GROUPS; g++)
+        pix_period[g] = (line < 6) ? slow[(g + turn) % GROUPS] : PIX_PERIOD;
+      if (line == 0 || line == 10) show_clocks(line);
+      next = frame_count;
+      applied = model.cand[0].lms_applied;
+      dropped = model.cand[0].lms_dropped;
+      fork
+        run_frame(kinds[line], zone, blank, LINE_SETS, MODE_RANDOM, FLYBACK, 0, 8, 1);
+        line_traffic(next, line, zone, blank);
+      join
+      if (kinds[line] inside {1, 2})
+        $display("line %0d, kind %0d: %0d updates applied, %0d dropped", line, kinds[line],
+                 model.cand[0].lms_applied - applied, model.cand[0].lms_dropped - dropped);
     end
+    stream_to = $realtime;
+    streaming = 0;
+
     check_counters();
     for (int g = 0; g < GROUPS; g++)
       for (int b = 0; b < BEAMS; b++)
@@ -725,8 +861,54 @@ module placitas_xtc_tb;
           break;
         end
     reg_check(ADDR_STATUS);
-    $display("FIGURE beam_mpixel_per_s %0.2f",
-             (model.pixels_checked - pixels_before) / real'(GROUPS * BEAMS) / delivered_ns * 1000.0);
+
+    if (!window_closed) fail("the throughput window was not placed in a streaming line");
+    $display("window: %0d valid pixels in %0.3f ns; run: %0d in %0.3f ns", window_pixels,
+             window_to - window_from, stream_pixels, stream_to - stream_from);
+    $display("FIGURE window_from_ns %0.3f", window_from);
+    $display("FIGURE window_to_ns %0.3f", window_to);
+    $display("FIGURE beam_mpixel_per_s %0.2f", beam_rate(window_pixels, window_from, window_to));
+    $display("FIGURE run_beam_mpixel_per_s %0.2f", beam_rate(stream_pixels, stream_from, stream_to));
+  endtask
+
+  function automatic void show_clocks(int line);
+    string text = "";
+    for (int g = 0; g < GROUPS; g++) begin
+      real lag = pix_edge_at[g] - pix_edge_at[0];
+      lag -= PIX_PERIOD * $floor(lag / PIX_PERIOD);
+      text = {text, $sformatf(" %0.3f/%0.3f", pix_period[g], lag)};
+    end
+    $display("line %0d, pix_clk period/edge after group 0's, ns:%s", line, text);
+  endfunction
+
+  // Register traffic while a line streams
+  // It starts after set 40, inside the throughput window, and ends well before the flyback, so
+  // that the flyback copy finds the banks free. The coefficient reads take a row that no update of
+  // the line touches.
+  task automatic line_traffic(int id, int line, int zone, bit [63:0] blank);
+    int g = rnd_range(0, GROUPS - 1);
+    int b = rnd_range(0, BEAMS - 1);
+    int tap = rnd_range(0, TAPS - 1);
+    realtime took;
+    while (blank[g * BEAMS + b]) b = (b + 1) % BEAMS;
+    wait_scheduled(id);
+    wait_pix(g, frame_start_cycle + 3 + 40 * SET_SAMPLES);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_DARK + g * BEAMS + rnd_range(0, BEAMS - 1));
+    reg_check(coef_addr(1, g, zone, b, tap));
+    reg_check(coef_addr(0, g, zone, b, tap));
+
+    // The line after a swap starts in OLDER, so the write waits for a copy between the passes.
+    if (line == 2) begin
+      if (model.cand[0].state != BANK_OLDER) fail("the write meant for OLDER finds another state");
+      reg_write(coef_addr(0, g, zone, b, tap), coef_pattern(STYLE_NORMAL, b, tap) & 32'hFFF, 400);
+      took = ack_rise - host_issue;
+      $display("write in OLDER during line %0d acknowledged after %0.1f ns", line, took);
+      if (took > 10.0 * REG_PERIOD + 3000.0 * core_period || took < COPY_CYCLES * core_period)
+        fail($sformatf("a write in OLDER during a line took %0.1f ns", took));
+    end
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_STATUS);
   endtask
 
   task automatic test_resets();
@@ -833,6 +1015,143 @@ module placitas_xtc_tb;
     reg_check(ADDR_STATUS);
     reg_check(ADDR_STEP);
     check_counters();
+
+    offset_access_resets(zone);
+  endtask
+
+  // Core reset in each cycle of an offset access
+  // The access under the reset reaches its partition while the handshake of the one before it is
+  // still returning: the first waits for the group's pix reset and is withdrawn by a register port
+  // reset, the second waits behind it in the port, and the pix reset's release starts both. Each
+  // step is run twice. With the core reset alone, the second access is raised again afterwards and
+  // both offsets are read back. With the group's pix reset and the port reset asserted together
+  // with it, an offset write of another group follows before the group is released, and no access
+  // may reach the group after its reset.
+  task automatic offset_access_resets(int zone);
+    int g = 0;                          // the partition's own sign-off runs look at group 0
+    int h = rnd_range(1, GROUPS - 1);
+    int cycles;
+    int unused;
+    enable(4'h0);
+    offset_access_step(g, h, -1, 0, cycles);
+    $display("second offset access: %0d core_clk cycles from the pix reset's release to cfg_ack", cycles);
+    for (int k = 0; k <= cycles; k++) begin
+      offset_access_step(g, h, k, 0, unused);
+      offset_access_step(g, h, k, 1, unused);
+    end
+    reg_check(ADDR_ID);
+    enable(4'hF);
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 100);
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 100);
+    reg_check(ADDR_STATUS);
+    check_counters();
+  endtask
+
+  task automatic offset_access_step(int g, int h, int k, bit group_reset, output int cycles);
+    int        b1 = rnd_range(0, BEAMS - 1);
+    int        b2 = (b1 + rnd_range(1, BEAMS - 1)) % BEAMS;
+    int        b3 = rnd_range(0, BEAMS - 1);
+    bit [31:0] v1 = rnd_range(1, 4095);
+    bit [31:0] v2 = rnd_range(1, 4095);
+    bit [31:0] v3 = rnd_range(1, 4095);
+    bit [15:0] first = ADDR_DARK + g * BEAMS + b1;
+    bit [15:0] second = ADDR_DARK + g * BEAMS + b2;
+    bit        acked;
+    bit [31:0] rdata;
+    realtime   released = 0;
+
+    // The first access, withdrawn
+    assert_pix_reset(g);
+    @(posedge reg_clk);
+    #(REG_DELAY);
+    cfg_we = 1;
+    cfg_addr = first;
+    cfg_wdata = v1;
+    cfg_req = 1;
+    reg_cycles(8);
+    reg_rst_n = 0;
+    cfg_req = 0;
+    reg_cycles(4);
+    reg_rst_n = 1;
+
+    // The second access, and the resets k cycles after the release
+    fork
+      raw_transfer(1, second, v2, acked, rdata);
+      begin
+        reg_cycles(10);
+        #(rnd_range(0, 4000) / 1000.0);
+        release_pix_reset(g);
+        released = $realtime;
+        if (k >= 0) begin
+          #(k * core_period);
+          assert_core_reset();
+          if (group_reset) begin
+            reg_rst_n = 0;
+            assert_pix_reset(g);
+          end
+          #(40.0);
+          release_core_reset();
+          reg_rst_n = 1;
+        end
+      end
+    join
+    cycles = int'((host_ack - released) / core_period);
+
+    if (!group_reset) begin
+      if (!acked) fail($sformatf("an offset write after a core reset in cycle %0d was not acknowledged", k));
+      model.write_ack(second, v2);
+      if (k >= 0) model.fork_write(first, v1);
+      else model.write_ack(first, v1);
+      reg_check(first);
+      reg_check(second);
+    end else begin
+      reg_write(ADDR_DARK + h * BEAMS + b3, v3);
+      release_pix_reset(g);
+      core_cycles(30);
+      reg_check(ADDR_DARK + g * BEAMS + b3);
+      reg_check(ADDR_DARK + h * BEAMS + b3);
+    end
+  endtask
+
+  // A transfer driven here rather than by the host process, so that a register port reset can
+  // withdraw it
+  task automatic raw_transfer(input bit we, input bit [15:0] addr, input bit [31:0] wdata,
+                              output bit acked, output bit [31:0] rdata);
+    int n = 0;
+    acked = 0;
+    rdata = 0;
+    @(posedge reg_clk);
+    #(REG_DELAY);
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1;
+    host_issue = $realtime;
+    do begin
+      @(negedge reg_clk);
+      n++;
+      if (reg_rst_n !== 1'b1) begin
+        cfg_req = 0;
+        return;
+      end
+    end while (cfg_ack !== 1'b1 && n < 400);
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("no acknowledge for a transfer of %h in %0d reg_clk cycles", addr, n));
+      cfg_req = 0;
+      return;
+    end
+    acked = 1;
+    rdata = cfg_rdata;
+    host_ack = $realtime;
+    @(posedge reg_clk);
+    #(REG_DELAY);
+    cfg_req = 0;
+    n = 0;
+    while (cfg_ack !== 1'b0 && n < 60) begin
+      @(negedge reg_clk);
+      n++;
+    end
+    if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack stays high after the transfer of %h", addr));
   endtask
 
   // A write with a reset stepped across its transfer; the write may or may
@@ -1416,9 +1735,12 @@ module placitas_xtc_tb;
     check_counters();
   endtask
 
+  localparam int DRIFT_SETS = 1200;
+
   task automatic test_realign();
     int zone = rnd_range(0, 15);
     int lost = rnd_range(0, GROUPS - 1);
+    int fast;
     warm_up(zone, 30, 0);
 
     // One lost frame start loses that frame in every group
@@ -1430,6 +1752,25 @@ module placitas_xtc_tb;
     run_frame(0, zone, 0, 6, MODE_RANDOM, 60);
     lose_sof_group = -1;
     run_frame(0, zone, 0, 6, MODE_RANDOM, 60);
+    reg_check(ADDR_FRAMES_LOST);
+    reg_check(ADDR_STATUS);
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 60);
+    check_counters();
+
+    // Samples without valid before and inside sets, adc_sof high in some of them
+    run_frame(0, zone, 0, 8, MODE_RANDOM, 60, 100, 8, 4, 0, 1);
+    run_frame(0, zone, 0, 8, MODE_RANDOM, 60, 100, 8, 4, 0, 1);
+    reg_check(ADDR_STATUS);
+
+    // A long line with one pix_clk 0.1% fast
+    // The fast group's sets come 16 ps earlier at each set, so its heads wait a little longer at
+    // every set. Within the longest line of the raster scan the frame must not be lost.
+    fast = rnd_range(0, GROUPS - 1);
+    reg_write(ADDR_FRAMES_LOST, 0);
+    pix_period[fast] = 1.998;
+    $display("line of %0d sets, pix_clk%0d at %0.3f ns", DRIFT_SETS, fast, pix_period[fast]);
+    run_frame(0, zone, 0, DRIFT_SETS, MODE_RANDOM, 60);
+    pix_period[fast] = PIX_PERIOD;
     reg_check(ADDR_FRAMES_LOST);
     reg_check(ADDR_STATUS);
     run_frame(0, zone, 0, 6, MODE_RANDOM, 60);
@@ -1841,9 +2182,12 @@ module placitas_xtc_tb;
     void'(rnd());
     for (int g = 0; g < GROUPS; g++) begin
       pix_phase[g] = rnd_range(0, 1990) / 1000.0;
+      pix_period[g] = PIX_PERIOD;
       loose_until[g] = 0;
       frame_shift[g] = 0;
       pix_cycle[g] = 0;
+      pix_edge_at[g] = 0;
+      pix_base[g] = 0;
       pix_rst_n[g] = 0;
       adc_valid[g] = 0;
       adc_sof[g] = 0;
@@ -2008,6 +2352,12 @@ module placitas_xtc_tb;
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
+  end
+
+  // A run stops at 100 errors. A pass order gone wrong leaves the model with many open candidates,
+  // which would slow it down until the watchdog.
+  always @(negedge core_clk) begin
+    if (errors + model.errors >= 100) finish_run();
   end
 
   initial begin

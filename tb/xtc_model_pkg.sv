@@ -137,11 +137,12 @@ package xtc_model_pkg;
       if (!(enabled && up)) disarm();
     endfunction
 
-    // Returns a set when this sample completes one.
-    function pix_set sample(bit sof, int data[BEAMS], int dark[BEAMS],
+    // Returns a set when this sample completes one. A sample without valid is ignored, adc_sof
+    // included.
+    function pix_set sample(bit valid, bit sof, int data[BEAMS], int dark[BEAMS],
                             int frame_id, int set_index, realtime t);
       pix_set done_set;
-      if (!(enabled && up)) return null;
+      if (!(enabled && up && valid)) return null;
       if (!armed) begin
         if (!sof) return null;
         armed = 1;
@@ -558,18 +559,18 @@ package xtc_model_pkg;
     endfunction
 
     // SAMPLES
-    function void sample(int g, bit sof, int data[BEAMS], int frame_id, int set_index,
+    function void sample(int g, bit valid, bit sof, int data[BEAMS], int frame_id, int set_index,
                          realtime t);
       int dark_used[BEAMS];
       pix_set s;
       foreach (dark_used[i]) dark_used[i] = cand[0].dark[g * BEAMS + i];
-      if (cand.size() > 1)
+      if (valid && cand.size() > 1)
         foreach (cand[c])
           for (int i = 0; i < BEAMS; i++)
             if (cand[c].dark[g * BEAMS + i] != dark_used[i])
               fail($sformatf("dark offset of beam %0d is in use while still undecided",
                              g * BEAMS + i));
-      s = integ[g].sample(sof, data, dark_used, frame_id, set_index, t);
+      s = integ[g].sample(valid, sof, data, dark_used, frame_id, set_index, t);
       if (s == null) return;
       fifo[g].push_back(s);
       if (s.sof && start_waiting[g] && s.frame == start_frame) late_start_check(g, s);
