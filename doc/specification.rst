@@ -482,38 +482,56 @@ simulation. Synthesis inserts no gates of its own.
 * The falling-edge ADC capture registers, the synchronizers, the FIFO read
   side and the integrator are not gated.
 
-The duty below is the share of cycles after reset in which a gate is open,
-measured on release 1.0's RTL at the power workload (test=workload, seed=1:
-90,860 core_clk and 40,391 pix_clk cycles, 118 sets and 70 offers in
-u_part0) by tests/duty/run.sh. The gated RTL gives the same counts. The
-slices' shared gates were measured on the gated RTL, since their enables
-include lms_pending. The
-saving is projected as flip-flops x (p_ff + p_tree) x (1 - duty) less the
-gate's own power, with p_ff 1.2 uW on core_clk and 0.5 uW on pix_clk for a
-held flip-flop, and p_tree the leaf share of the clock tree that the gate
-stops (0.30 and 0.13 uW in the partition, 0.47 uW at the top). A bank saves
-its clock-pin power, 3.03 mW x (1 - duty).
+The duty below is the share of cycles in which a gate is open. Release 1.1
+measured it after reset over the whole of its power workload, which sent
+118 sets in 14 short frames between long flybacks (90,860 core_clk and
+40,391 pix_clk cycles, on release 1.0's RTL, the slices' gates on the gated
+RTL). Release 1.2 measures it on the gated RTL in the power window of the
+streaming workload ("Raster scan"), 192 set periods of a calibration line
+(3,454 core_clk and 1,535 pix_clk cycles). Both come from
+tests/duty/run.sh. The saving is projected as flip-flops x (p_ff + p_tree)
+x (1 - duty) less the gate's own power, with p_ff 1.2 uW on core_clk and
+0.5 uW on pix_clk for a held flip-flop, p_tree the leaf share of the clock
+tree that the gate stops (0.30 and 0.13 uW in the partition, 0.47 uW at
+the top), and 0.3 uW for a gate (release 1.1's sign-off: 12 gates draw
+4 uW in the partition). A bank saves its clock-pin power,
+3.03 mW x (1 - duty).
 
-=========  ===============  ===================================================  =======  =====  ========  ==========
-Level      Group            Registers                                            Flops    Clock  Duty      Saving, mW
-=========  ===============  ===================================================  =======  =====  ========  ==========
-partition  set              set_pixels, update_offer blank, pass_zone            276      core   0.13%     0.412
-partition  offer_choice     pointer, slot, slot_beam, slot_zone, armed           26       core   0.08%     0.037
-partition  offer_neighbors  slot_x                                               256      core   0.08%     0.382
-partition  offer_error      error                                                22       core   0.08%     0.031
-partition  offer_out        upd_valid, upd_beam, upd_zone, upd_err, upd_x        159      core   0.15%     0.236
-partition  unmixer_out      px_valid, px_data                                    23       core   2.19%     0.032
-partition  offset_read      pcfg_rdata                                           12       core   0.02%     0.016
-partition  fifo_entry x4    entries[n], one gate each                            4 x 257  pix    0.07%     0.648
-partition  offset_access    offsets, read_hold                                   204      pix    0.04%     0.128
-top        slice x4         step buffer, register word, result                   4 x 275  core   0.81%     1.822
-top        read_word x4     bank_ctrl reg_rd_data                                4 x 13   core   0.01%     0.087
-top        start            reg_file control and access fields                   57       core   0.79%     0.094
-top        request          reg_port acc_we, acc_addr, acc_wdata                 49       core   0.79%     0.081
-top        rdata            reg_port rdata_hold                                  32       core   0.79%     0.053
-top        pass             frame_ctrl pass_zone, set_zone, set_blank            72       core   0.35%     0.120
-top        bank x8          clock pin of each bank, enable ce                    macro    core   3.2-3.9%  23.386
-=========  ===============  ===================================================  =======  =====  ========  ==========
+=========  ===============  ===================================================  =======  =====  ========  ==========  =========  ==========
+Level      Group            Registers                                            Flops    Clock  Duty,     Saving,     Duty,      Saving,
+                                                                                                 1.1       1.1, mW     1.2        1.2, mW
+=========  ===============  ===================================================  =======  =====  ========  ==========  =========  ==========
+partition  set              set_pixels, update_offer blank, pass_zone            276      core   0.13%     0.412       5.56%      0.391
+partition  offer_choice     pointer, slot, slot_beam, slot_zone, armed           26       core   0.08%     0.037       5.56%      0.037
+partition  offer_neighbors  slot_x                                               256      core   0.08%     0.382       5.56%      0.362
+partition  offer_error      error                                                22       core   0.08%     0.031       5.56%      0.031
+partition  offer_out        upd_valid, upd_beam, upd_zone, upd_err, upd_x        159      core   0.15%     0.236       11.12%     0.212
+partition  unmixer_out      px_valid, px_data                                    23       core   2.19%     0.032       94.47%     0.002
+partition  offset_read      pcfg_rdata                                           12       core   0.02%     0.016       0.00%      0.018
+partition  fifo_entry x4    entries[n], one gate each                            4 x 257  pix    0.07%     0.648       3.13%      0.626
+partition  offset_access    offsets, read_hold                                   204      pix    0.04%     0.128       0.00%      0.128
+top        slice x4         step buffer, register word, result                   4 x 275  core   0.81%     1.822       11.14%     1.631
+top        read_word x4     bank_ctrl reg_rd_data                                4 x 13   core   0.01%     0.087       0.01%      0.086
+top        start            reg_file control and access fields                   57       core   0.79%     0.094       0.17%      0.095
+top        request          reg_port acc_we, acc_addr, acc_wdata                 49       core   0.79%     0.081       0.17%      0.081
+top        rdata            reg_port rdata_hold                                  32       core   0.79%     0.053       0.17%      0.053
+top        pass             frame_ctrl pass_zone, set_zone, set_blank            72       core   0.35%     0.120       12.74%     0.105
+top        bank x8          clock pin of each bank, enable ce                    macro    core   3.2-3.9%  23.386      88.9%      12.114
+                                                                                                                       active,
+                                                                                                                       11.1%
+                                                                                                                       shadow
+=========  ===============  ===================================================  =======  =====  ========  ==========  =========  ==========
+
+At the streaming rate the data paths work in 16 of every 18 cycles, and so
+do the gates on them. The unmixer_out gate is open in 94.5% of the window's
+cycles and saves about 2 uW, little more than its own 0.3 uW, and the
+active banks' gates (88.9%) save 0.34 mW each. Both still save, so both
+stay; taking a gate out would be an RTL change after freeze with a power
+report as its reason. The set, offer and pass groups load once in each
+pass, 5.6% of the cycles, and the shadow banks, the slices and the offer
+outputs work only for the learning line's updates, about 11%. Power at
+this workload is dominated by what gating cannot reach: the unmixer's
+multipliers, the window's shift register and the banks' reads.
 
 The partition gates 2,006 of its 3,652 flip-flops behind 12 gates, and the
 top 1,362 of its 4,686 behind 12 gates, with 8 more at the banks. Each
@@ -521,8 +539,8 @@ slice's groups share one gate. The LMS engine stays ungated: its gated trees
 along the north band raised the top's share of the die over its routing
 capacity from 9.4% to 11.9% even with one gate for the whole engine, and
 detailed routing did not close there (runs/gating-1.rst). Its groups (2,186
-flip-flops, open in 1.44% of the workload's cycles, about 3.6 mW) are the
-first candidates for a later release with a floorplan that leaves their
+flip-flops, which loaded in 1.44% of the cycles of release 1.1's workload)
+are the first candidates for a later release with a floorplan that leaves their
 trees room. The LMS engine gains four flip-flops (lms_pending) for the
 slices' enables.
 
@@ -542,30 +560,41 @@ Registers left ungated, with the reason:
 * conditions of ten flip-flops or fewer, such as copy_row, s0_row and
   reg_tap_q
 
-At the workload the ungated shift register, pipeline and differences carry
-data in only about 2.4% of their cycles, so the event counters (about
-0.13 mW), the top's pixel data (0.14 mW) and stages A and B (0.49 mW) are
-the next candidates.
+Release 1.1's workload kept the ungated shift register, pipeline and
+differences busy in only about 2.4% of their cycles. At the streaming rate
+they work in every pass cycle, and the candidates for more gating are the
+LMS engine's queue and issue groups (below) and the event counters.
 
-Projected power at the workload, in mW, against release 1.0's sign-off
-figures. The conservative figure counts no saving in the clock tree:
+Projected power, in mW, against release 1.0's layouts measured at the same
+workload. The conservative figure counts no saving in the clock tree:
 
-=============== ========= ========== ==============
-Level           1.0       1.1        1.1,
-                                     conservative
-=============== ========= ========== ==============
-xtc_partition   5.46      3.54       3.93
-placitas_xtc    89.3      52.4       55.5
-=============== ========= ========== ==============
+=============== ========= ========== ============== ========= ========== ==============
+Level           1.0       1.1        1.1,           1.0       1.2        1.2,
+                (1.1's    projected  conservative   (1.2's    projected  conservative
+                workload)                           workload)
+=============== ========= ========== ============== ========= ========== ==============
+xtc_partition   5.46      3.54       3.93           9.69      7.88       8.25
+placitas_xtc    89.3      52.4       55.5           114.0     92.6       94.7
+=============== ========= ========== ============== ========= ========== ==============
 
-The top's figure holds the banks' Liberty power (25.3 mW in release 1.0,
-1.9 mW projected), the 4 mW per bank that the limits add for the drop
-(32 mW, unchanged) and the four partitions. The power goals of the sign-off
-configurations are the conservative projections, 3.95 mW and 55.6 mW, both
-inside 4.40 mW and 82.0 mW (20% and 8% under release 1.0). The projections
-were made before the RTL changed. With the LMS engine left ungated (about
-3.6 mW) and the partition at its signed-off 3.09 mW, the top is projected
-again at 54.2 mW without a saving in the tree, still inside its goal.
+Release 1.0's figures at the streaming workload come from its own layouts
+(partition-route-4, top-route-6) with the new bench, the sign-off power
+check alone, and each partition counted at its own measured 9.69 mW
+(runs/power-1.2.rst). At the top the projection takes off the top's
+register groups (2.05 mW, 1.47 mW conservative), the banks' clock pins
+(12.11 mW) and four partitions' savings (7.22 mW, 5.76 mW). The power goals
+of the sign-off configurations are the conservative projections, 8.25 mW
+and 94.7 mW. They replace 3.95 mW and 55.6 mW, which rested on the short
+frames of release 1.1's workload and describe a mostly idle block. Each
+goal lies under release 1.0's figure at the same workload because gating
+only takes clock edges away: every saving term above is positive, and a
+gate's own 0.3 uW is counted against it. A projection above release 1.0's
+would mean a gate that costs more than it saves.
+
+The LMS engine stays ungated in release 1.2. In the power window its queue
+slots load in 19.5% of the cycles, the operand and issue registers in 22%,
+the neighbor operands in 95% and the products in 89%, and stages A and B in
+every cycle.
 
 Gating has three consequences in the layout. Every gated net is listed in
 its level's tree call and built before the tree above it, so that the tree

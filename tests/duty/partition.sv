@@ -12,6 +12,8 @@ module partition_duty #(
   longint total      = 0;
   bit     counted    = 0;
   bit     reset_seen = 0;
+  longint window_enabled = 0;   // inside the workload's throughput and power window
+  longint window_total   = 0;
 
   // Only the first partition is counted, because the power check takes its activity from u_part0.
   function automatic bit in_first_partition(string path);
@@ -29,13 +31,20 @@ module partition_duty #(
     if (counted && reset_seen && rst_n === 1'b1) begin
       total++;
       if (load === 1'b1) enabled++;
+      if (placitas_xtc_tb.window_to > 0 && $realtime >= placitas_xtc_tb.window_from
+          && $realtime < placitas_xtc_tb.window_to) begin
+        window_total++;
+        if (load === 1'b1) window_enabled++;
+      end
     end
   end
 
   final begin
     if (counted) begin
-      $display("DUTY %-16s %5d %9d %9d %7.2f", GROUP, FLOPS, enabled, total,
-               (total == 0) ? 0.0 : 100.0 * real'(enabled) / real'(total));
+      $display("DUTY %-16s %5d %9d %9d %7.2f  window %7.2f of %0d", GROUP, FLOPS, enabled, total,
+               (total == 0) ? 0.0 : 100.0 * real'(enabled) / real'(total),
+               (window_total == 0) ? 0.0 : 100.0 * real'(window_enabled) / real'(window_total),
+               window_total);
     end
   end
 

@@ -14,6 +14,9 @@ module duty_count #(
   longint loads  = 0;
   longint opens  = 0;
   longint misses = 0;        // loads with the gate closed
+  longint window_cycles = 0;  // inside the workload's throughput and power window
+  longint window_loads  = 0;
+  longint window_opens  = 0;
   logic   ahead_q = 1'b0;
   logic   reset_seen = 1'b0;     // registers start random, so counting waits for the first reset
   logic   gate_open;
@@ -28,14 +31,23 @@ module duty_count #(
       if (load === 1'b1) loads++;
       if (gate_open === 1'b1) opens++;
       if ((load === 1'b1) && (gate_open !== 1'b1)) misses++;
+      if (placitas_xtc_tb.window_to > 0 && $realtime >= placitas_xtc_tb.window_from
+          && $realtime < placitas_xtc_tb.window_to) begin
+        window_cycles++;
+        if (load === 1'b1) window_loads++;
+        if (gate_open === 1'b1) window_opens++;
+      end
     end
   end
 
   final begin
-    $display("DUTY %-20s flops %4d  load %8d  open %8d  cycles %8d  load %6.2f%%  open %6.2f%%  missed %0d",
+    $display("DUTY %-20s flops %4d  load %8d  open %8d  cycles %8d  load %6.2f%%  open %6.2f%%  missed %0d  window load %6.2f%%  open %6.2f%%  of %0d",
              GROUP, FLOPS, loads, opens, cycles,
              (cycles == 0) ? 0.0 : 100.0 * real'(loads) / real'(cycles),
-             (cycles == 0) ? 0.0 : 100.0 * real'(opens) / real'(cycles), misses);
+             (cycles == 0) ? 0.0 : 100.0 * real'(opens) / real'(cycles), misses,
+             (window_cycles == 0) ? 0.0 : 100.0 * real'(window_loads) / real'(window_cycles),
+             (window_cycles == 0) ? 0.0 : 100.0 * real'(window_opens) / real'(window_cycles),
+             window_cycles);
   end
 
 endmodule
