@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who saw only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. A second reading of the plan added cases C1 to C3,
-and a reading of the clock-gating change for release 1.1 added G1 to G6.
+a reading of the clock-gating change for release 1.1 added G1 to G6, and a
+review of what release 1.1 landed added P1 to P7.
 Each finding is below with its fix and the test or run that covers it. Bench
 runs are named by their ``+test=`` argument.
 
@@ -94,6 +95,37 @@ G6        The FIFO count included synchronizer and read-    minor     The specif
           side flip-flops that load every cycle, and the              with its duty measured at the workload.              specification;
           window's set register (256 flip-flops) was not                                                                   tests/duty/run.sh
           listed.
+P1        The power workload sent 118 sets in 14 short      serious   The specification states the raster scan (Raster     bench ``workload`` and
+          frames, so the data paths worked in 2.4% of                 scan). The workload streams twelve 256-set lines at  ``realign``; runs/bench-4.rst
+          their cycles, and its throughput figure was the             the stated rate, with pix_clk that differ by up to   (passes of 19 cycles: the
+          input rate by construction. The four pix_clk had            0.1% in six of them, and measures 62.5 Mpixel/s at   FIFOs overflow at set 65)
+          the same period.                                            the pixel pins over 192 set periods, which is also
+                                                                      the power window. realign runs a 1,200-set line
+                                                                      with one pix_clk 0.1% fast.
+P2        The power goals (3.95 and 55.6 mW) and the drop   serious   Goals are the conservative projections at the        sign-off goals and ir;
+          rested on that idle workload.                               streaming workload, 8.25 and 94.7 mW, below          runs/power-1.2.rst
+                                                                      release 1.0's 9.69 and 114.0 mW measured there. The
+                                                                      drop is judged at that power.
+P3        The handed-off shift SDC holds scan_en at the     serious   make handoff holds scan_en at the scan flops' SE     make handoff-check, which
+          port, and a plain timer then drops the ICG's                pins and the partitions' pins, and leaves the gates' fails on an unclocked
+          rising arc and leaves 1,362 gated flip-flops and            SE free. The read-back changes no case analysis.     register (1,370 with the old
+          the banks unclocked in shift.                                                                                    file); runs/handoff-2.rst
+P4        The top's clocks moved from tree to route: the    serious   The group is tuned against the mean of the balanced  own flat clock and schedule
+          bank group at -113 ps after routing and -118 ps             registers, not on global routes (25 ps misread), and checks; runs/correlation-2.rst
+          in flat timing (plan -100), skew over both                  again on the extracted route in the ECO stage. The
+          levels 77 ps.                                               tree builder is bounded at 20 ps and late or early
+                                                                      leaves are resized or padded.
+P5        Mutants 108 and 109 survived: no run reached a    minor     resets sweeps a core reset over each cycle of an     mutant check; runs/bench-4.rst
+          core reset inside an offset access, nor a set               offset access, and realign sends samples without
+          whose first sample comes without valid.                     valid. 109 is caught. 108 still survives: it only
+                                                                      shows under a core reset of a few cycles, which
+                                                                      the specification does not allow.
+P6        The release run compared no lock, because its     minor     The release clone stands beside the folder that      runs/release-1.2.rst
+          clone stood where the lock could not be found.              holds the lock, and no project file names it.
+P7        A line longer than about 3,400 sets at 0.1%       minor     The specification states 3,000 sets as the longest   scratch runs of the bench,
+          drift fills the faster group's FIFO. A set is               line and what happens beyond it. Counting the        runs/bench-4.rst
+          then lost without a count and later passes pair             overflow as a lost frame is an RTL change, left to
+          sets n and n+1 until the next frame start.                  a later release.
 ========= ================================================= ========= ==================================================== =============================
 
 Also checked and found sound: occupancy of 16 in 18 cycles; LMS capacity of

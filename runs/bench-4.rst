@@ -71,9 +71,7 @@ Figure                   Value        Note
 ======================== ============ ===================================
 beam_mpixel_per_s        62.50        12,288 pixels, 64 beams, 3,072 ns
 run_beam_mpixel_per_s    58.53        58.8 in the specification
-window                   109,938.630
-                         to
-                         113,010.630 ns
+window                   3,072 ns     109,938.630 to 113,010.630 ns
 LMS updates              1,024        in each learning line, none dropped
 ======================== ============ ===================================
 
@@ -82,8 +80,8 @@ first six lines are paced by 2.002 ns (4,100 ns a line) and each line start
 adds about 18 ns to the 257.8 ns flyback. The simulator's run gives 62.50
 and 58.52 Mpixel/s with a window 9.8 ns later.
 
-Both signoff/*.toml files now set ``from_ns = "window_from_ns"`` and
-``to_ns = "window_to_ns"`` in [power]. The power check itself was not run.
+Both sign-off configurations now set ``from_ns = "window_from_ns"`` and
+``to_ns = "window_to_ns"`` in [power]. The power check on this window is in runs/power-1.2.rst.
 
 Passes of 19 cycles
 ~~~~~~~~~~~~~~~~~~~
