@@ -1,21 +1,27 @@
 name,figure,value
 placitas_xtc,bench_beam_mpixel_per_s,62.5
 placitas_xtc,bench_older_write_ns,2099.5
-placitas_xtc,cell_area_um2,5549.7
+placitas_xtc,bench_run_beam_mpixel_per_s,58.53
+placitas_xtc,bench_window_from_ns,109939
+placitas_xtc,bench_window_to_ns,113011
+placitas_xtc,cell_area_um2,5543.08
 placitas_xtc,core_area_um2,61817.3
 placitas_xtc,die_area_um2,62925.9
 placitas_xtc,excepted_endpoints,668
 placitas_xtc,exceptions,16
-placitas_xtc,hold_slack_ns,0.010502
+placitas_xtc,hold_slack_ns,0.011924
 placitas_xtc,max_delays_ns,33.6667
 placitas_xtc,period_ns,0.8889
-placitas_xtc,power_mw,53.6712
-placitas_xtc,setup_slack_ns,0.037539
+placitas_xtc,power_mw,90.7943
+placitas_xtc,setup_slack_ns,0.033435
 placitas_xtc,synth_cells,25079
 placitas_xtc,timed_endpoints,24760
-placitas_xtc,wire_length_um,922019
+placitas_xtc,wire_length_um,924158
 xtc_partition,bench_beam_mpixel_per_s,62.5
 xtc_partition,bench_older_write_ns,2099.5
+xtc_partition,bench_run_beam_mpixel_per_s,58.53
+xtc_partition,bench_window_from_ns,109939
+xtc_partition,bench_window_to_ns,113011
 xtc_partition,cell_area_um2,2774.89
 xtc_partition,core_area_um2,4433.15
 xtc_partition,die_area_um2,4725.45
@@ -24,7 +30,7 @@ xtc_partition,exceptions,8
 xtc_partition,hold_slack_ns,0.010015
 xtc_partition,max_delays_ns,1.8889
 xtc_partition,period_ns,0.8889
-xtc_partition,power_mw,3.08962
+xtc_partition,power_mw,7.46424
 xtc_partition,setup_slack_ns,0.03021
 xtc_partition,synth_cells,14868
 xtc_partition,timed_endpoints,15122
