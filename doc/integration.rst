@@ -206,6 +206,10 @@ assumption of this block, and the drop depends on it:
 ======================================== ============ ========== ========== ======================
 Feed                                     Points       VDD drop   VSS drop   Run
 ======================================== ============ ========== ========== ======================
+assumed map, 16 um pads, streaming       648 / 720    1.42%      0.76%      sign-off of
+workload                                                                    top-route-8
+assumed map, 16 um pads, streaming       648 / 720    1.65%      0.98%      runs/power-1.2.rst,
+workload, release 1.0                                                       top-route-6
 assumed map, 16 um pads                  648 / 720    0.99%      0.54%      sign-off of
                                                                             top-route-7
 assumed map, 16 um pads, release 1.0     648 / 720    1.47%      0.89%      sign-off of
@@ -217,7 +221,11 @@ VSS columns moved off the west edge      648 / 648    1.40%      1.91%      runs
 ======================================== ============ ========== ========== ======================
 
 The VDD drop peaks at the east edge, the farthest point from a VDD column.
-Chip integration must confirm the map or give the real one.
+The rows without a release name were judged at release 1.1's workload of
+short frames. At the streaming workload of release 1.2 the block draws
+90.8 mW and the drop stays inside the top's 1.5%, by 0.08 points, so the
+grid is unchanged. Chip integration must confirm the map or give the real
+one.
 
 Clock gates
 -----------
@@ -227,9 +235,10 @@ Release 1.1 gates the clocks of 2,006 flip-flops in each partition and
 clock gates (ICGx2). Every gate's test enable is scan_en, so scan_en must
 be 1 through every shift and 0 in functional operation, as before. The
 gates sit inside the block's own trees, and the clock insertion table above
-counts the gated registers with the rest. At the bench workload the block
-draws 53.7 mW at TT, the banks' 4 mW each for the drop and the four
-partitions included (runs/power-1.1.rst).
+counts the gated registers with the rest. At the streaming workload the
+block draws 90.8 mW at TT, the banks' 4 mW each for the drop and the four
+partitions included, against 114.0 mW for release 1.0 on the same workload
+(runs/power-1.2.rst).
 
 Shift-mode constraints
 ----------------------

@@ -16,10 +16,12 @@ Groups
 ====== ========================== ============ ================================== ======================
 Group  Clock pins                 Offset at SS Reason                             Measured at SS
 ====== ========================== ============ ================================== ======================
-banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    -117.3 to -119.5 ps,
-       fakeram_256x128 banks,                  every corner, and the bank reads   mean -118.3 ps, flat
-       behind their clock gates                gain the same time                 on top-route-7
-       in release 1.1                                                             (release 1.1); -92.3
+banks  clk of the eight           -100 ps      the banks need 50 ps of hold at    -103.7 to -105.9 ps,
+       fakeram_256x128 banks,                  every corner, and the bank reads   mean -104.8 ps, flat
+       behind their clock gates                gain the same time                 on top-route-8
+       in release 1.1                                                             (release 1.2); -117.3
+                                                                                  to -119.5 ps on
+                                                                                  top-route-7, -92.3
                                                                                   to -94.3 ps on top-
                                                                                   route-6 (run flat-2)
 ====== ========================== ============ ================================== ======================
@@ -27,9 +29,15 @@ banks  clk of the eight           -100 ps      the banks need 50 ps of hold at  
 Further groups would be added from placed timing, each with its reason.
 None was needed: top-route-6 and top-route-7 meet setup and hold at sign-off
 with the bank group alone. On top-route-7 the route stage's tuning on global
-routes left the group 17 to 20 ps early, inside the 20 ps tolerance. The
-measured column comes from the check on the flat layout,
-with the name of the run that gave it.
+routes left the group 17 to 20 ps early, inside the 20 ps tolerance. Since
+release 1.2 the layout flow takes the offset against the same reference as
+the check, the mean of the balanced registers, sets the group's pads after
+the tree and again on the extracted route in the ECO stage, and no longer
+tunes on global routes (runs/correlation-2.rst). The flat check then reads
+the group about 5 ps earlier than the flow, because sign-off's extraction
+makes the registers' leaf wires slower than the flow's does. The measured
+column comes from the check on the flat layout, with the name of the run
+that gave it.
 
 pix_clk
 -------

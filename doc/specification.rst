@@ -594,7 +594,9 @@ would mean a gate that costs more than it saves.
 The LMS engine stays ungated in release 1.2. In the power window its queue
 slots load in 19.5% of the cycles, the operand and issue registers in 22%,
 the neighbor operands in 95% and the products in 89%, and stages A and B in
-every cycle.
+every cycle. The engine's 2,518 flip-flops draw 3.61 mW there, as without
+gates in release 1.0 (3.62 mW), and are the largest share of the top's own
+flip-flop power (4.84 mW, runs/power-1.2.rst).
 
 Gating has three consequences in the layout. Every gated net is listed in
 its level's tree call and built before the tree above it, so that the tree

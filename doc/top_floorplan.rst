@@ -310,7 +310,10 @@ Open items
 * The drop above is computed at placement with the default activity and
   fixed figures for the banks and partitions. Sign-off, with the workload
   and the assumed bump map of the integration notes, reads 1.47% on VDD and
-  0.89% on VSS on top-route-6.
+  0.89% on VSS on top-route-6. At release 1.2's streaming workload it reads
+  1.42% on VDD and 0.76% on VSS on top-route-8 at 90.8 mW, within the top's
+  1.5%, and release 1.0's top-route-6 reads 1.65% there at 114.0 mW. The
+  grid serves release 1.2 as it stands, with 0.08 points to spare.
 * The global route is most crowded at the top of the banks between pairs 0
   and 1, at the west edge of u_bank1_a. Logic with wide prefix adders raised
   the share of the die over routing capacity there from 9% to 12 to 14%, and
