@@ -27,4 +27,4 @@ partition-route-5,partition,ce2a13e,final,30.7,0,10.9,0,0,2774.9,17176,release 1
 top-route-7,top,54ec701,final,37.5,0,10.5,0,0,5549.7,25079,release 1.1: bank gates and 12 register gates; engine ungated; 9.4% over capacity; ECO gave 14 port buffers back; sign-off 53.7 mW (89.3 mW in release 1.0), drop 0.99%
 top-trial-10,top,before af3020e,eco,37.7,0,13.1,0,0,,25079,tree builder bounded at 20 ps; bank group against the registers' mean and not tuned on global routes: -99.5 ps after routing; skew over both levels 51.6 ps at the route
 top-trial-11,top,before af3020e,eco,34.0,0,12.7,0,0,,25079,leaves balanced at the tree and the ECO stage; skew over both levels 40.0 ps after the ECO; one pin over the slew limit at sign-off (rebuffer22290/A 355 ps)
-top-route-8,top,8d0893b,final,34.0,0,12.7,0,0,,25079,release 1.2: skew over both levels 36.2 ps flat (77.4 in top-route-7); bank group -103.7 to -105.9 ps flat; ECO mends one slew pin; 9.2% over capacity
+top-route-8,top,8d0893b,final,34.0,0,12.7,0,0,5543.1,25079,release 1.2: skew over both levels 36.2 ps flat (77.4 in top-route-7); bank group -103.7 to -105.9 ps flat; ECO mends one slew pin; 9.2% over capacity
