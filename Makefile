@@ -70,6 +70,27 @@ own-checks: checks scan-sim sim-xcheck
 signoff: signoff-top
 	$(MAKE) own-checks
 
+# FUNCTIONAL ECO
+# Release 1.2's RTL and bench stay as they are. The patches in eco/ are
+# applied to a copy under build/eco/src, which the ECO's synthesis, sign-off
+# configurations and simulations read.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv tb/*.f) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	ln -s $(CURDIR)/constraints $(ECO_SRC)/constraints
+	sha256sum $(ECO_PATCHES) > $@
+
 # PICTURES FOR THE RECORD
 # runs/*.png are made here from the final layouts: drawn by OpenROAD, then
 # reduced to a small palette image by ImageMagick
