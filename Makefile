@@ -10,6 +10,11 @@ SIGNOFF_CORES ?= 4
 RTL_PKG := rtl/xtc_pkg.sv
 RTL_ALL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
+# Release 1.3's functional ECO: patched copy of the sources, and its layouts
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+
 # TOOL-SPECIFIC TARGETS
 include tools/tools.mk
 
@@ -25,11 +30,12 @@ pictures: picture-partition picture-top
 signoff-lock:
 	signoff lock
 
-bench:
-	signoff run signoff/placitas_xtc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+# The bench, coverage and mutants run on the RTL that ships: release 1.2's with the ECO's patches
+bench: eco-src
+	signoff run signoff/placitas_xtc_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-bench-ci:
-	signoff run signoff/placitas_xtc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+bench-ci: eco-src
+	signoff run signoff/placitas_xtc_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 early: early-partition early-top
 
@@ -51,11 +57,14 @@ gate-partition: build/xtc_partition/4_place.def
 	  status=$$?; grep -E "^FAIL|place gate" build/xtc_partition/place_gate.log; exit $$status
 
 # FULL SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each
-# (partition first, since the top's levels check reads its run), then the
-# project's own checks. The sign-off command exits 0 on an open verdict, so
-# its report names what is still pending.
-.PHONY: signoff signoff-partition signoff-top own-checks
+# Release 1.2 is built from a clean checkout to GDS, the functional ECO of
+# release 1.3 is applied to its routed partition, and the sign-off command
+# runs on both ECO configurations (partition first, since the top's levels
+# check reads its run), then the project's own checks on the ECO'd layouts.
+# The sign-off command exits 0 on an open verdict, so its report names what
+# is still pending. signoff-release-1.2 signs off release 1.2 as it was.
+.PHONY: signoff signoff-partition signoff-top own-checks signoff-release-1.2
+.PHONY: signoff-eco-partition signoff-eco-top eco-own-checks
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
@@ -67,17 +76,32 @@ signoff-top: signoff-partition gds-top
 
 own-checks: checks scan-sim sim-xcheck
 
-signoff: signoff-top
+signoff-release-1.2: signoff-top
 	$(MAKE) own-checks
+
+signoff-eco-partition: eco-gds-partition eco-views-partition eco-check-partition
+	signoff run signoff/xtc_partition_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+
+signoff-eco-top: signoff-eco-partition final-top eco-gds-top
+	signoff run signoff/placitas_xtc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+
+# The same scripts on the ECO'd layouts and the patched RTL
+ECO_CHECK_VARS := CHECK_PARTITION_RUN=build/signoff/xtc_partition_eco CHECK_TOP_RUN=build/signoff/placitas_xtc_eco \
+  CHECK_OUT=$(ECO)/checks SCAN_OUT=$(ECO)/scan SIM_OUT=$(ECO)/sim \
+  SCAN_PARTITION_NETLIST=build/signoff/xtc_partition_eco/layout/final.v \
+  SCAN_TOP_NETLIST=build/signoff/placitas_xtc_eco/layout/final.v \
+  SIM_LIST=$(ECO_SRC)/tb/placitas_xtc_tb.f SIM_EXTRA="$(ECO_SRC)/rtl/clock_gate.sv tests/models/icg.sv"
+
+eco-own-checks: eco-src
+	$(MAKE) $(ECO_CHECK_VARS) own-checks
+
+signoff: signoff-eco-top
+	$(MAKE) eco-own-checks
 
 # FUNCTIONAL ECO
 # Release 1.2's RTL and bench stay as they are. The patches in eco/ are
 # applied to a copy under build/eco/src, which the ECO's synthesis, sign-off
-# configurations and simulations read.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-
+# configurations and simulations read. The copy's file list names the copy.
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
@@ -88,8 +112,9 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv tb/*.f) $(ECO_PATCHES)
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	sed -i 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/placitas_xtc_tb.f
 	ln -s $(CURDIR)/constraints $(ECO_SRC)/constraints
-	sha256sum $(ECO_PATCHES) > $@
+	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/* > applied
 
 # PICTURES FOR THE RECORD
 # runs/*.png are made here from the final layouts: drawn by OpenROAD, then
@@ -121,16 +146,21 @@ HANDOFF_PARTITION := $(addprefix $(HANDOFF)/,xtc_partition.lef xtc_partition_ss.
 HANDOFF_FILES := $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF)/placitas_xtc.lef \
   $(HANDOFF)/placitas_xtc.gds $(HANDOFF)/placitas_xtc.v $(HANDOFF_PARTITION)
 
+# The hand-off folder's constraints must be plain SDC, and its abstract closed
+define handoff_checks
+	@for file in $(filter %.sdc,$(2)); do test -s $$file || { echo "FAIL: $$file is empty"; exit 1; }; done
+	@grep -nE '/opt/|-library |mean_arrival|clock_arrival|timing_views|clock_tree_built|^\s*(source|set|if|foreach|proc)\s' \
+	  $(filter %.sdc,$(2)); test $$? -eq 1 || { echo "FAIL: the lines above are no plain SDC"; exit 1; }
+	@sed -E 's/\{[^{}]*\}//g' $(filter %.sdc,$(2)) | grep -n '\$$'; \
+	  test $$? -eq 1 || { echo "FAIL: the hand-off constraints use a Tcl variable"; exit 1; }
+	@echo "PASS constraints: no path, helper or variable in $(notdir $(filter %.sdc,$(2)))"
+	$(PYTHON_EXE) flow/check_abstract.py $(1)/placitas_xtc.lef --closed M1 M2 M3 M4 M5 M6 M7
+	@ls -l $(1)
+endef
+
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
-	@for file in $(HANDOFF_SDC); do test -s $$file || { echo "FAIL: $$file is empty"; exit 1; }; done
-	@grep -nE '/opt/|-library |mean_arrival|clock_arrival|timing_views|clock_tree_built|^\s*(source|set|if|foreach|proc)\s' \
-	  $(HANDOFF_SDC); test $$? -eq 1 || { echo "FAIL: the lines above are no plain SDC"; exit 1; }
-	@sed -E 's/\{[^{}]*\}//g' $(HANDOFF_SDC) | grep -n '\$$'; \
-	  test $$? -eq 1 || { echo "FAIL: the hand-off constraints use a Tcl variable"; exit 1; }
-	@echo "PASS constraints: no path, helper or variable in $(notdir $(HANDOFF_SDC))"
-	$(PYTHON_EXE) flow/check_abstract.py $(HANDOFF)/placitas_xtc.lef --closed M1 M2 M3 M4 M5 M6 M7
-	@ls -l $(HANDOFF)
+	$(call handoff_checks,$(HANDOFF),$(HANDOFF_SDC))
 
 $(HANDOFF_SPEF) &: $(TOP)/final.def $(PARTITION_LEF) flow/top/handoff_spef.tcl flow/top/settings.tcl
 	@mkdir -p $(HANDOFF) $(TOP)/logs

@@ -71,7 +71,16 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set window [dict get $target utilization]
-if {[llength $window] == 2} {
+
+# The window is a placement target. A routed layout (STAGE=final) holds the
+# tree and repair cells as well, and is held to everything else.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {$stage ni {place final}} {
+  error "STAGE must be place or final, not $stage"
+}
+if {$stage eq "final"} {
+  puts [format "Utilization %.1f%% not held to the placement window on a final layout" $utilization]
+} elseif {[llength $window] == 2} {
   lassign $window low high
   if {$utilization < $low || $utilization > $high} {
     fail utilization [format "%.1f%% of the core, not within %g to %g%%" $utilization $low $high]
