@@ -116,6 +116,22 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv tb/*.f) $(ECO_PATCHES)
 	ln -s $(CURDIR)/constraints $(ECO_SRC)/constraints
 	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/* > applied
 
+# RELEASE 1.2 UNDER THE ECO'S BENCH
+# The bench and model patches alone, on release 1.2's RTL: the overflow case
+# of realign must fail there. The configuration is written for this run only.
+ECO12_SRC := $(ECO)/src12
+ECO12_DESIGN := $(ECO)/placitas_xtc_bench12.json
+ECO12_CONFIG := $(ECO)/placitas_xtc_bench12.toml
+
+.PHONY: eco-bench12
+eco-bench12:
+	$(MAKE) eco-src ECO_SRC=$(ECO12_SRC) ECO_PATCHES="eco/bench.patch eco/model.patch"
+	sed 's#$(ECO_SRC)/#$(ECO12_SRC)/#g' designs/placitas_xtc_eco.json > $(ECO12_DESIGN)
+	printf 'include = "signoff/placitas_xtc.limits.toml"\ndesign = "%s"\n\n[[macro]]\nname = "fakeram_256x128"\nmodel = ["tb/fakeram_256x128.sv"]\n\n[[macro]]\nname = "xtc_partition"\n' \
+	  $(ECO12_DESIGN) > $(ECO12_CONFIG)
+	-signoff run $(ECO12_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_eco12
+	grep -h '^BENCH FAIL overflow' build/signoff/bench_eco12/bench/run.test=realign,seed=8.log
+
 # PICTURES FOR THE RECORD
 # runs/*.png are made here from the final layouts: drawn by OpenROAD, then
 # reduced to a small palette image by ImageMagick
