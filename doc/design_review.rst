@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who saw only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. A second reading of the plan added cases C1 to C3,
-a reading of the clock-gating change for release 1.1 added G1 to G6, and a
-review of what release 1.1 landed added P1 to P7.
+a reading of the clock-gating change for release 1.1 added G1 to G6, a
+review of what release 1.1 landed added P1 to P7, and a reading of the plan
+for release 1.3's functional ECO added E1 to E5.
 Each finding is below with its fix and the test or run that covers it. Bench
 runs are named by their ``+test=`` argument.
 
@@ -123,9 +124,34 @@ P5        Mutants 108 and 109 survived: no run reached a    minor     resets swe
 P6        The release run compared no lock, because its     minor     The release clone stands beside the folder that      runs/release-1.2.rst
           clone stood where the lock could not be found.              holds the lock, and no project file names it.
 P7        A line longer than about 3,400 sets at 0.1%       minor     The specification states 3,000 sets as the longest   scratch runs of the bench,
-          drift fills the faster group's FIFO. A set is               line and what happens beyond it. Counting the        runs/bench-4.rst
-          then lost without a count and later passes pair             overflow as a lost frame is an RTL change, left to
-          sets n and n+1 until the next frame start.                  a later release.
+          drift fills the faster group's FIFO. A set is               line and what happens beyond it. Release 1.3 counts  runs/bench-4.rst; E1 to E5
+          then lost without a count and later passes pair             the overflow as a lost frame, as a functional ECO
+          sets n and n+1 until the next frame start.                  (E1 to E5).
+E1        make signoff rebuilds release 1.2, whose top GDS  serious   The top's GDS is merged again with the ECO'd         top ECO sign-off (levels,
+          merges the release 1.2 partition. The ECO                   partition and its hand-off views are written again.  lvs, drc on the merged GDS);
+          rewrites the partition's GDS and views, but with            The top's ECO configuration names the ECO'd          make eco-handoff-check
+          the top's layout unchanged nothing merges the top           partition's views, GDS and sign-off run, and keeps
+          again, so the block's GDS keeps the integrator              its own layout whole under [frozen] with targets of
+          that drops sets silently.                                   zero.
+E2        A 3,200-set line at 0.1% leads by 51 ns at its    minor     The overflow case streams 4,000 sets with one        bench ``realign``, passing on
+          end, under the 55 ns that fills the FIFO, so                pix_clk 0.1% fast and checks the pixels, the         the patched RTL; make
+          nothing is dropped on either RTL. On a 4,000-set            pairing, FRAMES_LOST in mid-line and after, and that eco-bench12 fails on release
+          line release 1.2 also counts one lost frame at              no pass starts more than six set periods after the   1.2's; runs/eco-2.rst
+          the line's end.                                             first drop.
+E3        The specification said a set that finds the FIFO  minor     Integration, Raster scan, the resets and the         bench ``realign`` (second
+          full cannot be dropped while the group is                   interface's table of requests that meet state the    group 0.09% fast)
+          included. With a second group 0.09% fast, its               new outcome. The second group's sets are discarded
+          FIFO can also fill during the 36-cycle stall                with the rest of the line.
+          after the first group's drop.
+E4        The plan let the new flip-flop stay off the       minor     The discard register is a scan flip-flop, stitched   floorplan and scan check on
+          chains, while every flip-flop must be on a chain.           into the rising pix_clk chain of its partition ahead the ECO'd layout (fails with
+                                                                      of the chain's flop nearest to it. Chain 0 is 1,729  the register unstitched);
+                                                                      flops long.                                          scan shift simulation
+E5        The patch's logic is one flip-flop and a few      minor     The ECO's goals count the patch's cone, the stitch   goals and frozen of the
+          gates, but the ECO also swaps in a scan flip-               and an allowance of 4 hold buffers, 4 diodes and 6   partition's ECO sign-off;
+          flop, joins three existing nets for its clock,              neighbouring nets. The sign-off check does not count runs/eco-2.rst
+          scan and enable, takes fillers out and may add              fillers that are taken out and put back.
+          hold buffers or antenna diodes.
 ========= ================================================= ========= ==================================================== =============================
 
 Also checked and found sound: occupancy of 16 in 18 cycles; LMS capacity of

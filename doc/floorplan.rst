@@ -121,11 +121,16 @@ has two. Each SI takes the previous flop's QN, so the chains invert.
 ====== ================== ====== ==========================================
 Chain  Flops              Count  Order
 ====== ================== ====== ==========================================
-0      pix_clk, rising    1,728  whole core
+0      pix_clk, rising    1,729  whole core, with the ECO's discard register
 1      pix_clk, falling   194    along the south edge
 2      core_clk, rising   865    first half of the core_clk order
 3      core_clk, rising   865    second half of the core_clk order
 ====== ================== ====== ==========================================
+
+Release 1.3's functional ECO adds one flop, u_integrator.discard. It is
+stitched into chain 0 ahead of the chain's flop nearest to it
+(u_set_fifo.g_entry[0].word[255]), on that flop's scan-enable net, so
+chain 0 grows from 1,728 to 1,729 flops and its output becomes inverted.
 
 A chain never ends on the first stage of a synchronizer (``meta`` in
 ``sync_cell``). Where the order would end on one, the last other flop is

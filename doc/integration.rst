@@ -65,7 +65,11 @@ Clocks
 core_clk and reg_clk enter from the north edge, each pix_clkG from the south
 edge under its partition. They are asynchronous to each other. The four
 pix_clk sources must run at the same mean frequency, because the set FIFOs
-absorb phase but not a lasting frequency offset.
+absorb phase but not a lasting frequency offset. Within the specified 0.1%,
+a line of up to 3,000 sets streams whole. In a longer line the faster
+group's FIFO fills, and the block loses that line as a frame and counts it in
+FRAMES_LOST (specification, "Raster scan"). The scan sequencer should keep
+lines within the longest line, or read FRAMES_LOST after each long line.
 
 The table gives the insertion of each clock port, made by
 ``make clock-insertion`` from the final layout. A time is the rising edge's
@@ -153,12 +157,13 @@ scan_en high, and the functional mode holds scan_en low. scan_en is static
 and is not timed. Each flop's scan input takes the QN of the flop before it,
 so a chain with an odd number of inversions gives its pattern back inverted.
 Lengths and inversions come from the scan shift simulation of the final
-netlists (runs/checks-placitas_xtc-1.txt).
+netlists of release 1.3, whose functional ECO added one flop to chain 4G
+(runs/eco-2.rst).
 
 ========= ======================== ============ ==================
 Chain     Flops                    Length       Output inverted
 ========= ======================== ============ ==================
-4G        pix_clkG, rising edge    1,728        no
+4G        pix_clkG, rising edge    1,729        yes
 4G+1      pix_clkG, falling edge   194          no
 4G+2      core_clk, partition G    865          yes
 4G+3      core_clk, partition G    865          yes

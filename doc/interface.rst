@@ -193,6 +193,10 @@ counter write and its event       the order is free: the counter reads 0 or 1 af
                                   the write
 CTRL write disabling a group      the group leaves at once; a pass already started
                                   finishes
+set completed while its group's   the set is dropped, and the group's sets up to its next
+FIFO is full (a line longer than  frame start; the sets in the FIFO pass as usual, then
+the longest line)                 frame control loses the frame and FRAMES_LOST counts it
+                                  once; no mispaired set reaches the pixel streams
 ================================= =========================================================
 
 Partition ports

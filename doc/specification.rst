@@ -58,8 +58,14 @@ and is cut short by ``adc_sof`` is dropped.
 
 After its pix reset, and while the group is disabled, the integrator writes
 nothing. Once enabled and out of reset it waits for the next sample with
-``adc_sof`` and starts there. A set that finds the FIFO full is dropped; under
-the frame control below this does not happen while the group is included.
+``adc_sof`` and starts there.
+
+A set that completes while the FIFO is full is dropped, and the integrator
+then writes no set until the next set that starts a frame, which it writes as
+usual if the FIFO has room. The FIFO fills only in a line longer than the
+longest line (Raster scan), and frame control then counts the line as a lost
+frame. The group's pix reset and the FIFO's write-side reset (the pix reset
+or the core reset, seen in pix_clk) end the discard.
 
 Unmixer
 ~~~~~~~
@@ -293,7 +299,8 @@ line start                  within one        every group samples the scan
                             pix_clk cycle     sequencer's line trigger on its own
                                               pix_clk
 longest line                3,000 sets        the faster group's FIFO must not
-                                              fill (below)
+                                              fill; a longer line is lost and
+                                              counted (below)
 =========================== ================= =======================================
 
 A group whose pix_clk runs faster than the slowest included group's
@@ -307,10 +314,17 @@ this at 0.1%: pixel errors began at set 3,443 of the line. We state 3,000
 sets (48 ns of lead) as the longest line. Since the line trigger starts
 every line afresh, the difference does not add up from line to line.
 
-Beyond the longest line the faster group's FIFO overflows. Its newest set
-is dropped, FRAMES_LOST does not count it, and every later pass of that
-line pairs the group's set n+1 with the others' set n. The next frame-start
-pass aligns the groups again.
+Beyond the longest line the faster group's FIFO fills. The set that finds it
+full is dropped, and so is every later set of that group up to its next
+frame start. Passes go on with the sets already in its FIFO, which are
+paired correctly, until the FIFO is empty while the other groups hold heads.
+After 36 cycles frame control then loses the frame: FRAMES_LOST counts one,
+the other groups discard their sets up to their next frame start, and every
+group starts again together at the next line. No pixel of a mispaired set
+leaves the block, and the last pass of the line starts at most about five
+set periods after the first dropped set. A second group that is almost as
+fast can fill its FIFO during those 36 cycles. Its sets are dropped and
+discarded in the same way, and the line is still counted once.
 
 At the line rate the block runs a pass in 16 of every 18 core_clk cycles
 and makes 62.5 Mpixel/s per beam while a line streams. Over a line and its
@@ -374,14 +388,16 @@ core_rst_n    40 ns    Clears frame control, the register file (groups
                        disabled), the LMS engine, the slices, the FIFO read
                        sides, the windows and the pixel streams. Bank A becomes
                        active and the state RESTORE. Empties every FIFO on both
-                       sides. The register port holds requests until it ends.
+                       sides and ends an integrator's discard after a full
+                       FIFO. The register port holds requests until it ends.
 reg_rst_n     40 ns    Clears the register port on both sides of its crossing.
                        An access in progress in core_clk finishes, and its
                        acknowledge is not given.
-pix_rstG_n    40 ns    Clears group G's capture, integrator and dark offsets,
-                       empties its FIFO on both sides and removes it from the
-                       included set. The other groups go on unchanged. The
-                       group joins again at a frame start.
+pix_rstG_n    40 ns    Clears group G's capture, integrator (with its discard
+                       after a full FIFO) and dark offsets, empties its FIFO
+                       on both sides and removes it from the included set. The
+                       other groups go on unchanged. The group joins again at
+                       a frame start.
 ============= ======== =========================================================
 
 40 ns is four reg_clk cycles, 20 pix_clk cycles and 45 core_clk cycles. It
