@@ -174,8 +174,12 @@ define handoff_checks
 	@ls -l $(1)
 endef
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
+# make handoff gives the design that ships, release 1.3 with its functional
+# ECO (tools/eco.mk); handoff-1.2 gives release 1.2's views in build/handoff
+.PHONY: handoff handoff-1.2
+handoff: eco-handoff
+
+handoff-1.2: $(HANDOFF_FILES)
 	$(call handoff_checks,$(HANDOFF),$(HANDOFF_SDC))
 
 $(HANDOFF_SPEF) &: $(TOP)/final.def $(PARTITION_LEF) flow/top/handoff_spef.tcl flow/top/settings.tcl
@@ -198,8 +202,10 @@ $(HANDOFF)/xtc_partition%: $(PART)/views/xtc_partition%
 # HAND-OFF CHECK
 # The views read back in a plain timing session at SS and FF in both modes,
 # against sign-off's figures for the same layout. Another folder may be named
-# to see the check fail.
-HANDOFF_CHECK_DIR ?= $(HANDOFF)
+# to see the check fail, and release 1.2's views with HANDOFF_CHECK_DIR=build/handoff
+# HANDOFF_CHECK_RUN=build/signoff/placitas_xtc.
+HANDOFF_CHECK_DIR ?= $(ECO_HANDOFF)
+HANDOFF_CHECK_RUN ?= build/signoff/placitas_xtc_eco
 HANDOFF_TOLERANCE ?= 2.0
 
 .PHONY: handoff-check
@@ -212,7 +218,7 @@ handoff-check:
 	  HANDOFF_DIR=$(HANDOFF_CHECK_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(TIMING_TOOL) flow/checks/handoff.tcl > $$log 2>&1 || { grep -E "^Error|missing" $$log; status=1; }; \
 	done; \
-	$(PYTHON_EXE) flow/checks/handoff_compare.py --signoff $(CHECK_TOP_RUN)/report.json \
+	$(PYTHON_EXE) flow/checks/handoff_compare.py --signoff $(HANDOFF_CHECK_RUN)/report.json \
 	  --tolerance $(HANDOFF_TOLERANCE) $(CHECK_OUT)/handoff/*.log || status=1; \
 	exit $$status
 
