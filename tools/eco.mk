@@ -72,17 +72,23 @@ $(ECO_PART)/views/xtc_partition_%.lib: $(ECO_PART)/views.sum
 	$(call eco_part_stage,views,VIEW_CORNER=$*,views_$*)
 
 # TOP
-# The top's layout is release 1.2's, unchanged. Its GDS is merged again with
-# the ECO'd partition.
-.PHONY: eco-gds-top
+# The partition's new views need no change of the top's layout, so release
+# 1.2's final DEF is carried over as it is. Its GDS is merged again with the
+# ECO'd partition.
+.PHONY: eco-top eco-gds-top
+eco-top: $(ECO_TOP)/final.def
 eco-gds-top: $(ECO_TOP)/final.gds
 
-$(ECO_TOP)/gds.sum: $(TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/xtc_partition.lef flow/gds_merge.py FORCE
+$(ECO_TOP)/final.def: $(TOP)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/gds.sum: $(ECO_TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/xtc_partition.lef flow/gds_merge.py FORCE
 	$(eco_checksums)
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum
 	@mkdir -p $(ECO_TOP)/logs
-	$(PYTHON_EXE) flow/gds_merge.py $(TOP)/final.def $@ --macro-lef $(BANK_LEF) $(ECO_PART)/views/xtc_partition.lef \
+	$(PYTHON_EXE) flow/gds_merge.py $(ECO_TOP)/final.def $@ --macro-lef $(BANK_LEF) $(ECO_PART)/views/xtc_partition.lef \
 	  --block-gds xtc_partition=$(ECO_PART)/final.gds --black-box fakeram_256x128 > $(ECO_TOP)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_TOP)/logs/gds.log; exit 1; }
 
@@ -123,7 +129,7 @@ define eco_handoff_session
 	  || { tail -n 20 $(ECO_TOP)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: eco-handoff eco-handoff-check
+.PHONY: eco-handoff
 eco-handoff: $(ECO_HANDOFF_FILES)
 	$(call handoff_checks,$(ECO_HANDOFF),$(ECO_HANDOFF_SDC))
 
@@ -153,7 +159,3 @@ $(ECO_HANDOFF)/placitas_xtc.v: $(TOP)/final.v
 $(ECO_HANDOFF)/xtc_partition%: $(ECO_PART)/views/xtc_partition%
 	@mkdir -p $(@D)
 	cp $< $@
-
-# The read-back against the top's ECO sign-off run
-eco-handoff-check:
-	$(MAKE) handoff-check HANDOFF_CHECK_DIR=$(ECO_HANDOFF) CHECK_TOP_RUN=build/signoff/placitas_xtc_eco CHECK_OUT=$(ECO)/checks
