@@ -167,8 +167,8 @@ Chain     Flops                    Length       Output inverted
 4G+1      pix_clkG, falling edge   194          no
 4G+2      core_clk, partition G    865          yes
 4G+3      core_clk, partition G    865          yes
-16        core_clk, top            2,272        no
-17        core_clk, top            2,271        yes
+16        core_clk, top            2,275        yes
+17        core_clk, top            2,274        no
 18        reg_clk, top             141          yes
 ========= ======================== ============ ==================
 
