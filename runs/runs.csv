@@ -28,3 +28,4 @@ top-route-7,top,54ec701,final,37.5,0,10.5,0,0,5549.7,25079,release 1.1: bank gat
 top-trial-10,top,before af3020e,eco,37.7,0,13.1,0,0,,25079,tree builder bounded at 20 ps; bank group against the registers' mean and not tuned on global routes: -99.5 ps after routing; skew over both levels 51.6 ps at the route
 top-trial-11,top,before af3020e,eco,34.0,0,12.7,0,0,,25079,leaves balanced at the tree and the ECO stage; skew over both levels 40.0 ps after the ECO; one pin over the slew limit at sign-off (rebuffer22290/A 355 ps)
 top-route-8,top,8d0893b,final,34.0,0,12.7,0,0,5543.1,25079,release 1.2: skew over both levels 36.2 ps flat (77.4 in top-route-7); bank group -103.7 to -105.9 ps flat; ECO mends one slew pin; 9.2% over capacity
+eco-2,partition,eaaaad0,final,30.7,0,10.9,0,0,2775.8,17181,release 1.3 functional ECO on partition-route-5: 9 gates and the discard register added and 5 dead gates removed (goals 18 and 5); 182 fillers taken out and put back; 31 nets rerouted (goal 44); chain 0 now 1729 flops; sign-off slack unchanged within 0.002 ps; top-route-8 carried over and merged again
