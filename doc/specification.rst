@@ -310,8 +310,10 @@ stay in its FIFO. The 36-cycle rule of frame control does not bound this,
 because a head's wait starts again at every pass. The FIFO of four sets is
 full once the faster group leads by about 55 ns, three and a half set
 periods, with the pointers' synchronization counted. The bench measured
-this at 0.1%: pixel errors began at set 3,443 of the line. We state 3,000
-sets (48 ns of lead) as the longest line. Since the line trigger starts
+this at 0.1%: with release 1.2's integrator pixel errors began at set 3,443
+of the line, and the overflow case of release 1.3 drops its first set at set
+3,418, at a lead of 55.6 ns. We state 3,000 sets (48 ns of lead) as the
+longest line. Since the line trigger starts
 every line afresh, the difference does not add up from line to line.
 
 Beyond the longest line the faster group's FIFO fills. The set that finds it
