@@ -102,7 +102,12 @@ nets_rerouted    27 patch nets, 3 stitch nets, 8 for hold buffers,       44     
                  6 neighbours the router may take up
 ================ ====================================================== ====== ===========
 
-No hold buffer or diode was needed. The sign-off check counted 31 nets
+No hold buffer or diode was needed. The stage stops when a scene ends
+under its margin (23 ps of setup, 10 ps of hold) and worse than before the
+patch, since its repair would be a round of its own. None did; a scratch
+copy with a 50 ps hold margin and 100 ps of hold before stopped with "the
+patch cost these scenes their margin: func_ss min 32.32 ps (100.00 before),
+func_ff min 10.85 ps (100.00 before), ...". The sign-off check counted 31 nets
 rerouted where the stage's own count gave 25; the difference is nets whose
 wires the router touched beside the changed ones.
 

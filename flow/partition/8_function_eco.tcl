@@ -291,13 +291,24 @@ if {$markers > 0} {
 }
 
 # TIMING AFTER
-# Repair runs only where a scene misses its margin, within the stated
-# allowance of hold buffers
+# The patch must cost no scene its margin. A scene that ends under its
+# margin and worse than before stops the stage, since mending it would be a
+# repair round of its own, within the goals' allowance.
 time_extracted $SPEF
 set after [scene_slacks $SCENES]
-set missed [missed_margins $after $REPAIR_SETUP_MARGIN $REPAIR_HOLD_MARGIN]
-if {[llength $missed]} {
-  lappend notes "Margins missed after the patch: [join $missed { and }]"
+set worse {}
+foreach scene $SCENES {
+  foreach {side margin} [list max $REPAIR_SETUP_MARGIN min $REPAIR_HOLD_MARGIN] {
+    set slack [lindex [dict get $after $scene $side] 0]
+    if {$slack < $margin && $slack < [lindex [dict get $before $scene $side] 0] - 0.5} {
+      lappend worse [format "%s %s %.2f ps (%.2f before)" $scene $side $slack \
+        [lindex [dict get $before $scene $side] 0]]
+    }
+  }
+}
+if {[llength $worse]} {
+  write_db $REPORTS_DIR/8_function_eco_slack.odb
+  error "the patch cost these scenes their margin: [join $worse {, }]"
 }
 
 # CLOCK GATES
