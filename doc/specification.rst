@@ -239,8 +239,10 @@ Each cycle frame_ctrl looks at the heads of the FIFOs:
   has a head then discards that head, whether it is a frame start or not,
   and every later set up to its next frame start. A group that had no head
   leaves the included set. The included groups then start together at the
-  next frame start, so a missing adc_sof in one group loses that frame in
-  every group and nothing else.
+  next frame start, so a missing adc_sof in one group, or a set dropped at
+  a full FIFO (Integration), loses that frame in every group and nothing
+  else. A group that dropped a set runs out of heads while the others still
+  have theirs, and this rule ends its line.
 - A group that is enabled and out of reset but not included (a waiting
   group) discards every head that is not a frame start, and holds a
   frame-start head. It joins at the first frame-start pass at which it holds
