@@ -154,6 +154,10 @@ shift, TT        249.0     18.9      249.0     18.9
 shift, FF        320.0     10.0      320.0     10.0
 ================ ========= ========= ========= =========
 
+At the top all 36 slack items of the ECO's sign-off run (setup, hold,
+output and pulse-width checks in both modes at SS, TT and FF) equal release
+1.2's to the printed digit: setup +33.4 ps at SS and hold +11.9 ps at FF.
+
 Through the new cells alone, in the timer with the sign-off run's netlist
 and parasitics and 5% derates: setup +803.0 ps at SS and hold +16.1 ps at FF
 in func (discard to the stitched SI), and +142.1 and +58.9 ps of hold in
