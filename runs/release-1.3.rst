@@ -93,6 +93,15 @@ run's sign-off report:
    shift  SS     setup      422.41     422.41   +0.00  pass
    PASS read-back: all 8 figures within 2.0 ps of sign-off
 
+Times
+-----
+
+The twelve bench runs took 35.9 s together in the sign-off bench, inside its
+40 s (runs/eco-2.rst). Every gate-level run passed inside its time-out at
+both levels (gatesim, 24 of 24 items each). CI on a fresh clone of 3fb000a
+with an empty HOME passed 8 of 8 steps in 10 min 11 s, of which the bench,
+coverage and mutants on the patched RTL took 490 s.
+
 Not checked
 -----------
 
