@@ -24,13 +24,14 @@ PART_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART) \
   CTS_ARGS="$(PART_CTS_ARGS)" ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
   ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 
-.PHONY: floorplan-partition place-partition picture-partition check-partition FORCE
+.PHONY: floorplan-partition place-partition picture-partition check-partition spares-final-partition FORCE
 .PHONY: cts-partition route-partition eco-partition final-partition gds-partition views-partition
 
 floorplan-partition: $(PART)/1_floorplan.odb
 place-partition: $(PART)/4_place.odb
 picture-partition: $(PART)/4_place.png
 check-partition: $(PART)/check_floorplan.log
+spares-final-partition: $(PART)/check_final.log
 cts-partition: $(PART)/5_cts.odb
 route-partition: $(PART)/6_route.odb
 eco-partition: $(PART)/6_eco.odb
@@ -60,12 +61,14 @@ $(PART)/2_pdn.sum: $(PART)/1_floorplan.odb $(PART_FLOW)/2_pdn.tcl $(PART_FLOW)/s
 	$(part_checksums)
 $(PART)/3_scan_swap.sum: $(PART)/2_pdn.odb $(PART_FLOW)/3_scan_swap.tcl $(PART_FLOW)/settings.tcl FORCE
 	$(part_checksums)
-$(PART)/4_place.sum: $(PART)/3_scan_swap.odb $(PART_FLOW)/4_place.tcl $(PART_FLOW)/settings.tcl \
+$(PART)/4_place.sum: $(PART)/3_scan_swap.odb $(PART_FLOW)/4_place.tcl flow/spares.tcl $(PART_FLOW)/settings.tcl \
   $(PART_SDC_ALL) FORCE
 	$(part_checksums)
 $(PART)/picture.sum: $(PART)/4_place.def $(PART_FLOW)/picture.tcl FORCE
 	$(part_checksums)
 $(PART)/check.sum: $(PART)/4_place.def flow/check_floorplan.tcl $(PART_FLOW)/settings.tcl FORCE
+	$(part_checksums)
+$(PART)/check_final.sum: $(PART)/final.def $(PART)/check_floorplan.log flow/check_floorplan.tcl $(PART_FLOW)/settings.tcl FORCE
 	$(part_checksums)
 $(PART)/5_cts.sum: $(PART)/4_place.odb $(PART_FLOW)/5_cts.tcl flow/gates.tcl $(PART_FLOW)/clock_report.tcl \
   $(PART_FLOW)/settings.tcl $(PART_SDC_ALL) FORCE
@@ -127,11 +130,21 @@ $(PART)/4_place.png: $(PART)/picture.sum
 	  openroad -exit -no_init -no_splash -threads 8 $(PART_FLOW)/picture.tcl > $(PART)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(PART)/logs/picture.log; exit 1; }
 
+# The placed check writes the spare list that the other checks read; the
+# final layout's check must find every spare of it
 $(PART)/check_floorplan.log: $(PART)/check.sum
-	LEVEL=partition DEF_FILE=$(PART)/4_place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=partition DEF_FILE=$(PART)/4_place.def PLATFORM_DIR=$(PLATFORM_DIR) SPARE_LIST=$(PART)/spares.list \
 	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
 	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
-	@grep -E "utilization|passed" $@.run
+	@grep -E "tilization|passed|^Spare" $@.run
+	@mv $@.run $@
+
+$(PART)/check_final.log: $(PART)/check_final.sum
+	LEVEL=partition STAGE=final DEF_FILE=$(PART)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPARE_PLACED_LIST=$(PART)/spares.list SPARE_LIST=$(PART)/spares_final.list \
+	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
+	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
+	@grep -E "tilization|passed|^Spare" $@.run
 	@mv $@.run $@
 
 # VIEWS FOR THE TOP

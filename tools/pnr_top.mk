@@ -24,13 +24,14 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/re
   ADDITIONAL_FAST_LIBS="$(BANK_LIB) $(PARTITION_FAST_LIB)" CTS_ARGS="$(TOP_CTS_ARGS)" \
   ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 
-.PHONY: floorplan-top place-top picture-top check-top FORCE
+.PHONY: floorplan-top place-top picture-top check-top spares-final-top FORCE
 .PHONY: cts-top route-top eco-top final-top gds-top
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/4_place.odb
 picture-top: $(TOP)/4_place.png
 check-top: $(TOP)/check_floorplan.log
+spares-final-top: $(TOP)/check_final.log
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
 eco-top: $(TOP)/6_eco.odb
@@ -60,7 +61,7 @@ $(TOP)/2_pdn.sum: $(TOP)/1_floorplan.odb $(TOP_FLOW)/2_pdn.tcl $(TOP_FLOW)/setti
 	$(top_checksums)
 $(TOP)/3_scan_swap.sum: $(TOP)/2_pdn.odb $(TOP_FLOW)/3_scan_swap.tcl $(TOP_FLOW)/settings.tcl FORCE
 	$(top_checksums)
-$(TOP)/4_place.sum: $(TOP)/3_scan_swap.odb $(TOP_FLOW)/4_place.tcl $(TOP_FLOW)/settings.tcl \
+$(TOP)/4_place.sum: $(TOP)/3_scan_swap.odb $(TOP_FLOW)/4_place.tcl flow/spares.tcl $(TOP_FLOW)/settings.tcl \
   $(TOP_SDC_ALL) FORCE
 	$(top_checksums)
 $(TOP)/5_cts.sum: $(TOP)/4_place.odb $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(TOP_FLOW)/5_cts.tcl flow/gates.tcl $(TOP_FLOW)/clocks.tcl \
@@ -80,6 +81,8 @@ $(TOP)/gds.sum: $(TOP)/final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/gds_merg
 $(TOP)/picture.sum: $(TOP)/4_place.def $(TOP_FLOW)/picture.tcl FORCE
 	$(top_checksums)
 $(TOP)/check.sum: $(TOP)/4_place.def flow/check_floorplan.tcl $(TOP_FLOW)/settings.tcl FORCE
+	$(top_checksums)
+$(TOP)/check_final.sum: $(TOP)/final.def $(TOP)/check_floorplan.log flow/check_floorplan.tcl $(TOP_FLOW)/settings.tcl FORCE
 	$(top_checksums)
 
 # STAGES
@@ -128,8 +131,16 @@ $(TOP)/4_place.png: $(TOP)/picture.sum
 	  || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
 
 $(TOP)/check_floorplan.log: $(TOP)/check.sum
-	$(TOP_ENV) LEVEL=top DEF_FILE=$(TOP)/4_place.def \
+	$(TOP_ENV) LEVEL=top DEF_FILE=$(TOP)/4_place.def SPARE_LIST=$(TOP)/spares.list \
 	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
 	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
-	@grep -E "utilization|passed" $@.run
+	@grep -E "tilization|passed|^Spare" $@.run
+	@mv $@.run $@
+
+$(TOP)/check_final.log: $(TOP)/check_final.sum
+	$(TOP_ENV) LEVEL=top STAGE=final DEF_FILE=$(TOP)/final.def \
+	  SPARE_PLACED_LIST=$(TOP)/spares.list SPARE_LIST=$(TOP)/spares_final.list \
+	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
+	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
+	@grep -E "tilization|passed|^Spare" $@.run
 	@mv $@.run $@

@@ -13,7 +13,6 @@ include tools/pnr_top.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 # The four commands must be installed; a missing one fails the caller
 .PHONY: tools-present
