@@ -10,11 +10,6 @@ SIGNOFF_CORES ?= 4
 RTL_PKG := rtl/xtc_pkg.sv
 RTL_ALL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
-# Release 1.3's functional ECO: patched copy of the sources, and its layouts
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-
 # TOOL-SPECIFIC TARGETS
 include tools/tools.mk
 
@@ -30,12 +25,11 @@ pictures: picture-partition picture-top
 signoff-lock:
 	signoff lock
 
-# The bench, coverage and mutants run on the RTL that ships: release 1.2's with the ECO's patches
-bench: eco-src
-	signoff run signoff/placitas_xtc_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+bench:
+	signoff run signoff/placitas_xtc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-bench-ci: eco-src
-	signoff run signoff/placitas_xtc_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+bench-ci:
+	signoff run signoff/placitas_xtc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 early: early-partition early-top
 
@@ -57,80 +51,25 @@ gate-partition: build/xtc_partition/4_place.def
 	  status=$$?; grep -E "^FAIL|place gate" build/xtc_partition/place_gate.log; exit $$status
 
 # FULL SIGN-OFF
-# Release 1.2 is built from a clean checkout to GDS, the functional ECO of
-# release 1.3 is applied to its routed partition, and the sign-off command
-# runs on both ECO configurations (partition first, since the top's levels
-# check reads its run), then the project's own checks on the ECO'd layouts.
-# The sign-off command exits 0 on an open verdict, so its report names what
-# is still pending. signoff-release-1.2 signs off release 1.2 as it was.
-.PHONY: signoff signoff-partition signoff-top own-checks signoff-release-1.2
-.PHONY: signoff-eco-partition signoff-eco-top eco-own-checks
+# Both levels are built from a clean checkout to GDS, and the sign-off
+# command runs on the partition first, since the top's levels check reads
+# its run, then the project's own checks on both final layouts. The sign-off
+# command exits 0 on an open verdict, so its report names what is still
+# pending.
+.PHONY: signoff signoff-partition signoff-top own-checks
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff-partition: gds-partition views-partition
+signoff-partition: gds-partition views-partition spares-final-partition
 	signoff run signoff/xtc_partition.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 
-signoff-top: signoff-partition gds-top
+signoff-top: signoff-partition gds-top spares-final-top
 	signoff run signoff/placitas_xtc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 own-checks: checks scan-sim sim-xcheck
 
-signoff-release-1.2: signoff-top
+signoff: signoff-top
 	$(MAKE) own-checks
-
-signoff-eco-partition: eco-gds-partition eco-views-partition eco-check-partition
-	signoff run signoff/xtc_partition_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS)
-
-signoff-eco-top: signoff-eco-partition final-top eco-gds-top
-	signoff run signoff/placitas_xtc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-
-# The same scripts on the ECO'd layouts and the patched RTL
-ECO_CHECK_VARS := CHECK_PARTITION_RUN=build/signoff/xtc_partition_eco CHECK_TOP_RUN=build/signoff/placitas_xtc_eco \
-  CHECK_OUT=$(ECO)/checks SCAN_OUT=$(ECO)/scan SIM_OUT=$(ECO)/sim \
-  SCAN_PARTITION_NETLIST=build/signoff/xtc_partition_eco/layout/final.v \
-  SCAN_TOP_NETLIST=build/signoff/placitas_xtc_eco/layout/final.v \
-  SIM_LIST=$(ECO_SRC)/tb/placitas_xtc_tb.f SIM_EXTRA="$(ECO_SRC)/rtl/clock_gate.sv tests/models/icg.sv"
-
-eco-own-checks: eco-src
-	$(MAKE) $(ECO_CHECK_VARS) own-checks
-
-signoff: signoff-eco-top
-	$(MAKE) eco-own-checks
-
-# FUNCTIONAL ECO
-# Release 1.2's RTL and bench stay as they are. The patches in eco/ are
-# applied to a copy under build/eco/src, which the ECO's synthesis, sign-off
-# configurations and simulations read. The copy's file list names the copy.
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv tb/*.f) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	sed -i 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/placitas_xtc_tb.f
-	ln -s $(CURDIR)/constraints $(ECO_SRC)/constraints
-	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/* > applied
-
-# RELEASE 1.2 UNDER THE ECO'S BENCH
-# The bench and model patches alone, on release 1.2's RTL: the overflow case
-# of realign must fail there. The configuration is written for this run only.
-ECO12_SRC := $(ECO)/src12
-ECO12_DESIGN := $(ECO)/placitas_xtc_bench12.json
-ECO12_CONFIG := $(ECO)/placitas_xtc_bench12.toml
-
-.PHONY: eco-bench12
-eco-bench12:
-	$(MAKE) eco-src ECO_SRC=$(ECO12_SRC) ECO_PATCHES="eco/bench.patch eco/model.patch"
-	sed 's#$(ECO_SRC)/#$(ECO12_SRC)/#g' designs/placitas_xtc_eco.json > $(ECO12_DESIGN)
-	printf 'include = "signoff/placitas_xtc.limits.toml"\ndesign = "%s"\n\n[[macro]]\nname = "fakeram_256x128"\nmodel = ["tb/fakeram_256x128.sv"]\n\n[[macro]]\nname = "xtc_partition"\n' \
-	  $(ECO12_DESIGN) > $(ECO12_CONFIG)
-	-signoff run $(ECO12_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_eco12
-	grep -h '^BENCH FAIL overflow' build/signoff/bench_eco12/bench/run.test=realign,seed=8.log
 
 # PICTURES FOR THE RECORD
 # runs/*.png are made here from the final layouts: drawn by OpenROAD, then
@@ -174,12 +113,8 @@ define handoff_checks
 	@ls -l $(1)
 endef
 
-# make handoff gives the design that ships, release 1.3 with its functional
-# ECO (tools/eco.mk); handoff-1.2 gives release 1.2's views in build/handoff
-.PHONY: handoff handoff-1.2
-handoff: eco-handoff
-
-handoff-1.2: $(HANDOFF_FILES)
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
 	$(call handoff_checks,$(HANDOFF),$(HANDOFF_SDC))
 
 $(HANDOFF_SPEF) &: $(TOP)/final.def $(PARTITION_LEF) flow/top/handoff_spef.tcl flow/top/settings.tcl
@@ -202,10 +137,9 @@ $(HANDOFF)/xtc_partition%: $(PART)/views/xtc_partition%
 # HAND-OFF CHECK
 # The views read back in a plain timing session at SS and FF in both modes,
 # against sign-off's figures for the same layout. Another folder may be named
-# to see the check fail, and release 1.2's views with HANDOFF_CHECK_DIR=build/handoff
-# HANDOFF_CHECK_RUN=build/signoff/placitas_xtc.
-HANDOFF_CHECK_DIR ?= $(ECO_HANDOFF)
-HANDOFF_CHECK_RUN ?= build/signoff/placitas_xtc_eco
+# to see the check fail.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_CHECK_RUN ?= build/signoff/placitas_xtc
 HANDOFF_TOLERANCE ?= 2.0
 
 .PHONY: handoff-check

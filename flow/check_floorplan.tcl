@@ -60,16 +60,24 @@ set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
+set spare_area 0.0
+set spare_prefix [setting SPARE_PREFIX]
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
   }
 }
+# Spare cells are no part of the sizing, so the window leaves them out
 set utilization [expr {100.0 * $cell_area / $core_area}]
+puts [format "Utilization %.1f%% without the spares, %.1f%% with their %.1f um2" \
+  $utilization [expr {100.0 * ($cell_area + $spare_area) / $core_area}] $spare_area]
 set window [dict get $target utilization]
 
 # The window is a placement target. A routed layout (STAGE=final) holds the
@@ -212,6 +220,189 @@ foreach {west east} $banks {
   }
 }
 
+# SPARE CELLS
+# Spares are found by name, spare_g<group>_<kind>. Each group must hold every
+# kind of the settings once, at the top a clock gate in some groups, and two
+# tie cells that drive exactly the group's inputs. Outputs stay open.
+set spares {}
+set groups {}
+set kinds [dict keys [setting SPARE_KINDS]]
+if {$spare_prefix ne ""} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}* $name]} continue
+    if {![regexp "^${spare_prefix}(\[0-9\]+)_(\[a-z0-9\]+)\$" $name -> group kind]
+        || ($kind ni $kinds && $kind ne "icg")} {
+      fail spares "$name is no spare name of the settings"
+      continue
+    }
+    dict set spares $name [list $inst $group $kind]
+    dict lappend groups $group $kind
+  }
+}
+
+proc spare_tie_of {inst} {
+  lassign [dict get $::spares [$inst getName]] - group
+  return [list ${::spare_prefix}${group}_tielo ${::spare_prefix}${group}_tiehi]
+}
+
+set kind_counts {}
+set gate_boxes {}
+set group_boxes {}
+dict for {group members} $groups {
+  foreach kind $kinds {
+    set count [llength [lsearch -all -exact $members $kind]]
+    if {$count != 1} { fail spares "group $group holds $count $kind cells, not 1" }
+  }
+  if {[llength [lsearch -all -exact $members icg]] > 1} { fail spares "group $group holds more than one clock gate" }
+  foreach kind $members { dict incr kind_counts $kind }
+}
+dict for {name entry} $spares {
+  lassign $entry inst group kind
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail spares "$name is [$inst getPlacementStatus], not fixed"
+  }
+  set box [$inst getBBox]
+  dict lappend group_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$kind eq "icg"} { lappend gate_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  foreach blockage [$block getBlockages] {
+    set keep [$blockage getBBox]
+    if {[$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax] && [$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
+      fail spares "$name stands in a placement blockage"
+    }
+  }
+
+  # TIES AND LOADS
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+        }
+      }
+      if {$driver ni [spare_tie_of $inst] || [llength [$net getBTerms]] > 0} {
+        fail spares "$pin is not tied to its own group's tie cell"
+      }
+    } elseif {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        set load [$other getInst]
+        if {$kind ni {tielo tiehi} || ![dict exists $spares [$load getName]]
+            || [lindex [dict get $spares [$load getName]] 1] ne $group} {
+          fail spares "$pin drives [$load getName]/[[$other getMTerm] getName]"
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} { fail spares "$pin drives a port" }
+      if {[$net getSigType] eq "CLOCK"} { fail spares "$pin is on clock net [$net getName]" }
+    }
+  }
+  if {[[$inst getMaster] isSequential] || $kind eq "icg"} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [$clock getName] ne "${spare_prefix}${group}_lo"} {
+      fail spares "$name/CLK is not on its group's low tie"
+    }
+  }
+}
+
+# COUNTS
+# A final layout must hold every spare of its placed layout.
+puts "Spares: [dict size $spares] cells in [dict size $groups] groups"
+set kind_masters {}
+dict for {name entry} $spares {
+  lassign $entry inst group kind
+  dict set kind_masters $kind [[$inst getMaster] getName]
+}
+foreach kind [concat $kinds icg] {
+  if {[dict exists $kind_counts $kind]} {
+    puts [format "  %-7s %4d  %s" $kind [dict get $kind_counts $kind] [dict get $kind_masters $kind]]
+  }
+}
+if {$spare_prefix ne "" && [dict size $spares] == 0} {
+  fail spares "the settings plan spare cells and the layout holds none"
+}
+if {[info exists ::env(SPARE_PLACED_LIST)]} {
+  set placed {}
+  set file [open $::env(SPARE_PLACED_LIST)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    if {[llength $line] != 4} { fail spares "unparsed line in $::env(SPARE_PLACED_LIST): $line" ; continue }
+    lappend placed [lindex $line 0]
+  }
+  close $file
+  set missing [lmap name $placed { expr {[dict exists $spares $name] ? [continue] : $name} }]
+  if {[dict size $spares] < [llength $placed] || [llength $missing] > 0} {
+    fail spares "[dict size $spares] spares, below the [llength $placed] placed; missing [lrange $missing 0 4]"
+  }
+  puts "Spares placed [llength $placed], final [dict size $spares]"
+}
+
+# DISTANCES
+# Manhattan distance from each logic cell's centre to the nearest cell of a
+# group, and at the top to the nearest spare clock gate
+proc nearest {x y boxes} {
+  set best 1e12
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set dx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+    set dy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+    if {$dx + $dy < $best} { set best [expr {$dx + $dy}] }
+  }
+  return $best
+}
+set rules {}
+if {[setting SPARE_REACH] ne ""} {
+  lappend rules group [setting SPARE_REACH] [concat {*}[dict values $group_boxes]]
+}
+if {[setting SPARE_GATE_REACH_LIMIT] ne ""} {
+  lappend rules "clock gate" [setting SPARE_GATE_REACH_LIMIT] $gate_boxes
+}
+foreach {rule limit boxes} $rules {
+  set worst 0
+  set worst_cell ""
+  set far 0
+  set cells 0
+  if {[llength $boxes] == 0} {
+    fail spares "no spare $rule to measure from"
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+        || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [dict exists $spares [$inst getName]]
+        || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set distance [nearest [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $boxes]
+    incr cells
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_cell [$inst getName]
+    }
+    if {$distance > $limit * $dbu} { incr far }
+  }
+  puts [format "Spare %s distance: %d logic cells, farthest %.2f um (%s), limit %g um" \
+    $rule $cells [expr {double($worst) / $dbu}] $worst_cell $limit]
+  if {$far > 0} {
+    fail spares [format "%d logic cells lie more than %g um from a spare %s, the farthest %.2f um (%s)" \
+      $far $limit $rule [expr {double($worst) / $dbu}] $worst_cell]
+  }
+}
+
+# SPARE LIST
+# The other checks leave out exactly the instances named here
+if {[info exists ::env(SPARE_LIST)]} {
+  set file [open $::env(SPARE_LIST) w]
+  puts $file "# instance master group kind"
+  foreach name [lsort [dict keys $spares]] {
+    lassign [dict get $spares $name] inst group kind
+    puts $file "$name [[$inst getMaster] getName] $group $kind"
+  }
+  close $file
+}
+
 # SCAN CHAINS
 proc loads_of {net} {
   set loads {}
@@ -270,7 +461,7 @@ proc next_link {net depth} {
 set scan_flops {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL"} continue
+  if {$si eq "NULL" || [dict exists $spares [$inst getName]]} continue
   dict set scan_flops [$inst getName] 0
   if {[$si getNet] eq "NULL" || ![driven [$si getNet]]} {
     fail scan "[$inst getName] has no driver on SI"
@@ -295,6 +486,10 @@ foreach port [$block getBTerms] {
       if {$last ne "" && [regexp $sync_first_stage [$last getName]]} {
         fail scan "the chain from [$port getName] ends on a synchronizer's first stage, [$last getName]"
       }
+      break
+    }
+    if {[dict exists $spares [$object getName]]} {
+      fail spares "the chain from [$port getName] runs through spare [$object getName]"
       break
     }
     if {[dict get $scan_flops [$object getName]]} {

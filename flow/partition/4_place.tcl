@@ -17,6 +17,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 
+# SPARE CELLS
+source [file join [file dirname [info script]] .. spares.tcl]
+
 # GLOBAL PLACEMENT
 # The scan enable keeps its flat net here, so that its tree is built by
 # location once the flops stand.
@@ -123,7 +126,7 @@ foreach group [lsort -unique [dict values $SCAN_CHAINS]] {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![is_spare $inst]} {
     incr scan_flops
   }
 }

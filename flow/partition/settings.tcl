@@ -84,3 +84,19 @@ set PIX_ROOT_DELAY [lrepeat 5 BUFx2_ASAP7_75t_R]
 # worse than the block alone.
 set REPAIR_SETUP_MARGIN 23
 set REPAIR_HOLD_MARGIN 10
+
+# SPARE CELLS
+# A 5 by 5 grid of groups over the core, each a fix the size of a small cone
+set SPARE_PREFIX spare_g
+set SPARE_KINDS {
+  tielo TIELO inv0 INV inv1 INV buf BUF dly HB nand0 NAND2 nand1 NAND2 nor0 NOR2
+  nor1 NOR2 aoi21 AOI21 oai21 OAI21 ao22 {AO22 AOI22} xor XOR2 xnor XNOR2 dff SDFH tiehi TIEHI
+}
+set SPARE_FIXED_MASTERS {dly HB1xp67_ASAP7_75t_R}   ;# the kit's delay cell, barred from repair
+set SPARE_DEFAULT_MASTERS {
+  buf BUFx2_ASAP7_75t_R icg ICGx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+}
+set SPARE_GRID {5 5}
+set SPARE_MACRO_CLEARANCE 0
+set SPARE_SHIFT_SITES 100
+set SPARE_REACH 15                   ;# um, any logic cell to its nearest group

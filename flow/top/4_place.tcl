@@ -34,6 +34,9 @@ foreach inst $PARTITION_INSTANCES {
   }
 }
 
+# SPARE CELLS
+source [file join [file dirname [info script]] .. spares.tcl]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $PLACE_DENSITY
 
@@ -104,7 +107,7 @@ proc gated_order {insts band} {
 set flops {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL"} continue
+  if {$si eq "NULL" || [is_spare $inst]} continue
   dict lappend flops [clock_port [[$inst findITerm CLK] getNet]] $inst
 }
 set chains {}

@@ -120,3 +120,23 @@ set REPORT_PATHS {
 # meets sign-off with at least 20 ps of setup at SS (runs/correlation-1.rst).
 set REPAIR_SETUP_MARGIN 28
 set REPAIR_HOLD_MARGIN 12
+
+# SPARE CELLS
+# Groups cover the free area, out of the macros' halos, the channels and the
+# hold bands, and every fourth or so also holds a clock gate
+set SPARE_PREFIX spare_g
+set SPARE_KINDS {
+  tielo TIELO inv0 INV inv1 INV buf BUF dly HB nand0 NAND2 nand1 NAND2 nor0 NOR2
+  nor1 NOR2 aoi21 AOI21 oai21 OAI21 ao22 {AO22 AOI22} xor XOR2 xnor XNOR2 dff SDFH tiehi TIEHI
+}
+set SPARE_FIXED_MASTERS {dly HB1xp67_ASAP7_75t_R}   ;# the kit's delay cell, barred from repair
+set SPARE_DEFAULT_MASTERS {
+  buf BUFx2_ASAP7_75t_R icg ICGx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+}
+set SPARE_COVER_STEP 4.32            ;# um, sixteen rows
+set SPARE_COVER_REACH 30.24          ;# um, seven steps
+set SPARE_GATE_REACH 60.48
+set SPARE_MACRO_CLEARANCE $MACRO_HALO
+set SPARE_SHIFT_SITES 100
+set SPARE_REACH 30                   ;# um, any logic cell to its nearest group
+set SPARE_GATE_REACH_LIMIT 60        ;# um, any logic cell to its nearest spare clock gate
