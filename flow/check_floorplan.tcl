@@ -353,16 +353,35 @@ proc nearest {x y boxes} {
   }
   return $best
 }
+# Beside the partitions, in the channels between them and the strips at the
+# core's edges, no group may stand, and cells there have a limit of their own.
+set beside {}
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq [setting PARTITION_MASTER]} {
+    set box [$macro getBBox]
+    lappend beside [list [$box yMin] [$box yMax]]
+  }
+}
+proc beside_partitions {y} {
+  foreach span $::beside {
+    if {$y >= [lindex $span 0] && $y < [lindex $span 1]} { return 1 }
+  }
+  return 0
+}
 set rules {}
 if {[setting SPARE_REACH] ne ""} {
-  lappend rules group [setting SPARE_REACH] [concat {*}[dict values $group_boxes]]
+  set beside_limit [setting SPARE_CHANNEL_REACH_LIMIT]
+  if {$beside_limit eq ""} { set beside_limit [setting SPARE_REACH] }
+  lappend rules group [setting SPARE_REACH] $beside_limit [concat {*}[dict values $group_boxes]]
 }
 if {[setting SPARE_GATE_REACH_LIMIT] ne ""} {
-  lappend rules "clock gate" [setting SPARE_GATE_REACH_LIMIT] $gate_boxes
+  lappend rules "clock gate" [setting SPARE_GATE_REACH_LIMIT] [setting SPARE_GATE_REACH_LIMIT] $gate_boxes
 }
-foreach {rule limit boxes} $rules {
+foreach {rule limit beside_limit boxes} $rules {
   set worst 0
   set worst_cell ""
+  set worst_beside 0
+  set worst_beside_cell ""
   set far 0
   set cells 0
   if {[llength $boxes] == 0} {
@@ -375,19 +394,32 @@ foreach {rule limit boxes} $rules {
         || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [dict exists $spares [$inst getName]]
         || ![$inst isPlaced]} continue
     set box [$inst getBBox]
-    set distance [nearest [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $boxes]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [nearest [expr {([$box xMin] + [$box xMax]) / 2}] $y $boxes]
     incr cells
-    if {$distance > $worst} {
-      set worst $distance
-      set worst_cell [$inst getName]
+    if {[beside_partitions $y]} {
+      if {$distance > $worst_beside} {
+        set worst_beside $distance
+        set worst_beside_cell [$inst getName]
+      }
+      if {$distance > $beside_limit * $dbu} { incr far }
+    } else {
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_cell [$inst getName]
+      }
+      if {$distance > $limit * $dbu} { incr far }
     }
-    if {$distance > $limit * $dbu} { incr far }
   }
   puts [format "Spare %s distance: %d logic cells, farthest %.2f um (%s), limit %g um" \
     $rule $cells [expr {double($worst) / $dbu}] $worst_cell $limit]
+  if {[llength $beside] > 0} {
+    puts [format "  beside the partitions: farthest %.2f um (%s), limit %g um" \
+      [expr {double($worst_beside) / $dbu}] $worst_beside_cell $beside_limit]
+  }
   if {$far > 0} {
-    fail spares [format "%d logic cells lie more than %g um from a spare %s, the farthest %.2f um (%s)" \
-      $far $limit $rule [expr {double($worst) / $dbu}] $worst_cell]
+    fail spares [format "%d logic cells lie farther from a spare %s than their limit, the farthest %.2f um (%s) and %.2f um beside the partitions (%s)" \
+      $far $rule [expr {double($worst) / $dbu}] $worst_cell [expr {double($worst_beside) / $dbu}] $worst_beside_cell]
   }
 }
 

@@ -80,10 +80,65 @@ proc spare_kept_out {x y} {
   return 0
 }
 
+# Greedy cover: each new centre reaches the most points that no chosen
+# centre reaches yet. Gains only fall, so a candidate whose gain, counted
+# again, still leads is the best. A point that no candidate can reach
+# stops the stage.
+proc spare_cover {candidates points reaches} {
+  set reached {}
+  set covered [lrepeat [llength $points] 0]
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set list {}
+    set index 0
+    foreach point $points reach $reaches {
+      lassign $point px py
+      if {abs($px - $cx) + abs($py - $cy) <= $reach} {
+        lappend list $index
+        lset covered $index 1
+      }
+      incr index
+    }
+    lappend reached $list
+  }
+  set lost [lsearch -all -exact $covered 0]
+  if {[llength $lost] > 0} {
+    lassign [lindex $points [lindex $lost 0]] x y
+    error "[llength $lost] points lie out of reach of every spare centre, the first at\
+      [expr {$x / $::spare_dbu}] [expr {$y / $::spare_dbu}] um"
+  }
+  set open [lrepeat [llength $points] 1]
+  set left [llength $points]
+  set gains [lmap list $reached {llength $list}]
+  set chosen {}
+  while {$left > 0} {
+    while 1 {
+      set best 0
+      set index 0
+      foreach gain $gains {
+        if {$gain > [lindex $gains $best]} { set best $index }
+        incr index
+      }
+      set gain 0
+      foreach point [lindex $reached $best] { incr gain [lindex $open $point] }
+      if {$gain == [lindex $gains $best]} break
+      lset gains $best $gain
+    }
+    foreach point [lindex $reached $best] {
+      if {[lindex $open $point]} {
+        lset open $point 0
+        incr left -1
+      }
+    }
+    lset gains $best 0
+    lappend chosen $best
+  }
+  return $chosen
+}
+
 # GROUP CENTRES
-# The partition takes a regular grid. The top covers its free area by a
-# greedy choice of centres on a coarse grid, each new centre reaching the
-# most free points that no centre reaches yet within the planned distance.
+# The partition takes a regular grid. The top covers the points where logic
+# may stand with centres on a coarse grid out of every keep-out.
 set core [$spare_block getCoreArea]
 set core_x1 [$core xMin]
 set core_y1 [$core yMin]
@@ -101,96 +156,63 @@ if {[info exists SPARE_GRID]} {
     }
   }
 } else {
-  set step [expr {round($SPARE_COVER_STEP * $spare_dbu)}]
-  set reach [expr {int(round($SPARE_COVER_REACH / $SPARE_COVER_STEP))}]
+  # Points where logic may stand: every site outside the macros, on a fine
+  # grid. Beside the partitions, in the channels between them and the strips
+  # at the core's edges, no group may stand, so those points are reached
+  # from the ends within a longer distance.
+  set beside {}
+  foreach blockage [$spare_block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend beside [list $core_x1 [$box yMin] $core_x2 [$box yMax]]
+    }
+  }
+  set macro_boxes {}
+  foreach inst [$spare_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  proc spare_inside {x y boxes} {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { return 1 }
+    }
+    return 0
+  }
+  set step [expr {round($SPARE_POINT_STEP * $spare_dbu)}]
   set points {}
-  set grid {}
-  set i 0
-  for {set y [expr {$core_y1 + $step / 2}]} {$y < $core_y2} {incr y $step; incr i} {
-    set j 0
-    for {set x [expr {$core_x1 + $step / 2}]} {$x < $core_x2} {incr x $step; incr j} {
-      if {![spare_kept_out $x $y]} {
-        dict set grid $i,$j [llength $points]
-        lappend points [list $x $y]
-      }
+  set reaches {}
+  for {set y [expr {$core_y1 + $step / 2}]} {$y < $core_y2} {incr y $step} {
+    for {set x [expr {$core_x1 + $step / 2}]} {$x < $core_x2} {incr x $step} {
+      if {[spare_inside $x $y $macro_boxes]} continue
+      lappend points [list $x $y]
+      lappend reaches [expr {round(([spare_inside $x $y $beside] ? $SPARE_CHANNEL_REACH : $SPARE_COVER_REACH) * $spare_dbu)}]
     }
   }
-  set count [llength $points]
-  set reached {}
-  dict for {key point} $grid {
-    lassign [split $key ,] i j
-    set list {}
-    for {set di -$reach} {$di <= $reach} {incr di} {
-      set span [expr {$reach - abs($di)}]
-      for {set dj -$span} {$dj <= $span} {incr dj} {
-        set other [expr {$i + $di}],[expr {$j + $dj}]
-        if {[dict exists $grid $other]} { lappend list [dict get $grid $other] }
-      }
+
+  # Candidate centres: a coarse grid, out of every keep-out
+  set step [expr {round($SPARE_COVER_STEP * $spare_dbu)}]
+  set candidates {}
+  for {set y [expr {$core_y1 + $step / 2}]} {$y < $core_y2} {incr y $step} {
+    for {set x [expr {$core_x1 + $step / 2}]} {$x < $core_x2} {incr x $step} {
+      if {![spare_kept_out $x $y]} { lappend candidates [list $x $y] }
     }
-    lappend reached $list
   }
-  set open [lrepeat $count 1]
-  set left $count
-  while {$left > 0} {
-    set best -1
-    set most 0
-    for {set candidate 0} {$candidate < $count} {incr candidate} {
-      set gain 0
-      foreach point [lindex $reached $candidate] { incr gain [lindex $open $point] }
-      if {$gain > $most} {
-        set best $candidate
-        set most $gain
-      }
-    }
-    foreach point [lindex $reached $best] {
-      if {[lindex $open $point]} {
-        lset open $point 0
-        incr left -1
-      }
-    }
-    lappend centres [lindex $points $best]
-  }
-  set centres [lsort -integer -index 0 [lsort -integer -index 1 $centres]]
-  puts "Spare cover: [llength $points] free points at $SPARE_COVER_STEP um, [llength $centres] groups within $SPARE_COVER_REACH um"
+  set chosen [spare_cover $candidates $points $reaches]
+  set centres [lsort -integer -index 0 [lsort -integer -index 1 [lmap index $chosen {lindex $candidates $index}]]]
+  puts "Spare cover: [llength $points] points at $SPARE_POINT_STEP um, [llength $candidates] candidate centres,\
+    [llength $centres] groups within $SPARE_COVER_REACH um ($SPARE_CHANNEL_REACH um in the channels)"
 }
 
 # CLOCK GATES
-# At the top, groups that hold a clock gate are chosen greedily among the
-# group centres, so that every free point lies within reach of one.
+# At the top, the groups that hold a clock gate are chosen among the group
+# centres in the same way, so that every point lies within reach of one.
 set gate_groups {}
 if {[info exists SPARE_GATE_REACH]} {
-  set reach [expr {round($SPARE_GATE_REACH * $spare_dbu)}]
-  set open [lrepeat [llength $points] 1]
-  set left [llength $points]
-  while {$left > 0} {
-    set best -1
-    set most 0
-    for {set group 0} {$group < [llength $centres]} {incr group} {
-      lassign [lindex $centres $group] cx cy
-      set gain 0
-      set index 0
-      foreach point $points {
-        lassign $point px py
-        if {[lindex $open $index] && abs($px - $cx) + abs($py - $cy) <= $reach} { incr gain }
-        incr index
-      }
-      if {$gain > $most} {
-        set best $group
-        set most $gain
-      }
-    }
-    lassign [lindex $centres $best] cx cy
-    set index 0
-    foreach point $points {
-      lassign $point px py
-      if {[lindex $open $index] && abs($px - $cx) + abs($py - $cy) <= $reach} {
-        lset open $index 0
-        incr left -1
-      }
-      incr index
-    }
-    lappend gate_groups $best
-  }
+  set gate_reaches [lrepeat [llength $points] [expr {round($SPARE_GATE_REACH * $spare_dbu)}]]
+  set gate_groups [spare_cover $centres $points $gate_reaches]
   puts "Spare clock gates: [llength $gate_groups] groups within $SPARE_GATE_REACH um"
 }
 

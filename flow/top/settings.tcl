@@ -133,10 +133,13 @@ set SPARE_FIXED_MASTERS {dly HB1xp67_ASAP7_75t_R}   ;# the kit's delay cell, bar
 set SPARE_DEFAULT_MASTERS {
   buf BUFx2_ASAP7_75t_R icg ICGx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
 }
-set SPARE_COVER_STEP 4.32            ;# um, sixteen rows
-set SPARE_COVER_REACH 30.24          ;# um, seven steps
-set SPARE_GATE_REACH 60.48
+set SPARE_POINT_STEP 2.16            ;# um, eight rows
+set SPARE_COVER_STEP 4.32            ;# um, candidate centres
+set SPARE_COVER_REACH 28.08          ;# um, less the fine grid's half pitch
+set SPARE_CHANNEL_REACH 43.2         ;# um, half a channel's length and width from its ends
+set SPARE_GATE_REACH 57.24
 set SPARE_MACRO_CLEARANCE $MACRO_HALO
 set SPARE_SHIFT_SITES 100
 set SPARE_REACH 30                   ;# um, any logic cell to its nearest group
+set SPARE_CHANNEL_REACH_LIMIT 45     ;# um, for logic cells in the channels between partitions
 set SPARE_GATE_REACH_LIMIT 60        ;# um, any logic cell to its nearest spare clock gate
