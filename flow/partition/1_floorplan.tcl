@@ -67,45 +67,24 @@ source $MAKE_TRACKS
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME
 
 # PINS
-proc ports_of {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return [lsort -dictionary $names]
+# The pins stand where release 1.2 froze them, so that the top's floorplan
+# and routing hold. Every port must have a row in the table and every row
+# a port.
+set table [open $PIN_TABLE]
+set placed {}
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} { error "pin table row $name has no port" }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $name 1
 }
-
-set band_low [expr {[lindex $HALO_PIN_BAND 0] * $die_height}]
-set band_high [expr {[lindex $HALO_PIN_BAND 1] * $die_height}]
-set row_low [expr {[lindex $ROW_PIN_SPAN 0] * $die_width}]
-set row_high [expr {[lindex $ROW_PIN_SPAN 1] * $die_width}]
-set clock_low [expr {[lindex $CLOCK_PIN_SPAN 0] * $die_width}]
-set clock_high [expr {[lindex $CLOCK_PIN_SPAN 1] * $die_width}]
-foreach {port edge} $PINS_CLOCK {
-  set_io_pin_constraint -pin_names [ports_of $port] -region $edge:$clock_low-$clock_high
+close $table
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  if {![dict exists $placed [$port getName]]} { error "port [$port getName] has no row in $PIN_TABLE" }
 }
-set_io_pin_constraint -pin_names [ports_of $PINS_SOUTH] -region bottom:*
-set_io_pin_constraint -pin_names [ports_of $PINS_NORTH] -region top:*
-set_io_pin_constraint -pin_names [ports_of $PINS_ROW] -region top:$row_low-$row_high
-set_io_pin_constraint -pin_names [ports_of $PINS_WEST] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [ports_of $PINS_EAST] -region right:$band_low-$band_high
-
-# Each beam's sample bits get their own stretch of the south edge, beam 0
-# at the west, so that the capture registers spread along the edge in the
-# order of the top's ADC pins.
-set beam_pitch [expr {$die_width / $ADC_BEAMS}]
-for {set beam 0} {$beam < $ADC_BEAMS} {incr beam} {
-  set bits {}
-  for {set bit 0} {$bit < $ADC_SAMPLE_BITS} {incr bit} {
-    lappend bits "$ADC_BUS\[[expr {$beam * $ADC_SAMPLE_BITS + $bit}]\]"
-  }
-  set low [expr {$beam * $beam_pitch}]
-  set high [expr {$low + $beam_pitch}]
-  set_io_pin_constraint -pin_names [ports_of $bits] -region bottom:$low-$high
-}
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V \
-  -min_distance $IO_MIN_DISTANCE -min_distance_in_tracks \
-  -corner_avoidance $IO_CORNER_AVOIDANCE
+puts "Pins placed from the table: [dict size $placed]"
 
 # SAVE
 write_db $::env(RESULTS_DIR)/1_floorplan.odb

@@ -33,6 +33,16 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Setup repair may hang logic on a port's own net beside its buffer, which
+# the port rule forbids, so the port nets are held from here on. The clock
+# ports and scan_en keep their trees.
+set held_ports [get_ports -filter "direction == input || direction == output"]
+set held_ports [lmap port $held_ports {
+  expr {[get_full_name $port] in [concat $CLOCK_PORTS $SCAN_ENABLE] ? [continue] : $port}
+}]
+set_dont_touch [get_nets -of_objects $held_ports]
+puts "Port nets held: [llength $held_ports]"
+
 # GATES
 place_gates_at_sinks
 detailed_placement

@@ -24,24 +24,12 @@ set PLACE_SITE asap7sc7p5t
 set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAPCELL_DISTANCE 25
-set IO_PLACER_H M4
-set IO_PLACER_V M5
-set IO_MIN_DISTANCE 2                ;# tracks
-set IO_CORNER_AVOIDANCE 2.0
-set HALO_PIN_BAND {0.55 0.85}        ;# share of the die height
 
-# PINS BY EDGE
-set PINS_CLOCK {pix_clk bottom core_clk top}  ;# middle of the edge
-set CLOCK_PIN_SPAN {0.45 0.55}       ;# share of the die width
-set PINS_SOUTH {pix_rst_n adc_valid adc_sof}
-set ADC_BUS adc_data                 ;# south, by beam
-set ADC_BEAMS 16
-set ADC_SAMPLE_BITS 12
-set PINS_NORTH {core_rst_sync_n set_* px_* upd_* pcfg_* sts_* scan_*}
-set PINS_ROW {row_data*}             ;# north, under the bank channel
-set ROW_PIN_SPAN {0.35 0.65}         ;# share of the die width
-set PINS_WEST {halo_w_*}
-set PINS_EAST {halo_e_*}
+# PINS
+# The table holds every signal pin's layer, centre and size, frozen with
+# release 1.2 and written by flow/pin_table.py from its routed DEF
+set PIN_TABLE [file join [file dirname [info script]] pin_table.txt]
+set CLOCK_PORTS {pix_clk core_clk}
 
 # POWER GRID
 set PDN_PIN_LAYER M6
