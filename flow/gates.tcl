@@ -1,7 +1,9 @@
 # CLOCK GATES
+# Spare clock gates are tied off and stay where they stand
 proc clock_gates {} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists ::SPARE_PREFIX] && [string match ${::SPARE_PREFIX}* [$inst getName]]} continue
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
   }
   return $gates

@@ -15,10 +15,13 @@ from pathlib import Path
 
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|capture_clock_buf|pix_root_delay|core_root_delay|core_clk_pad|banks_clock_|gate_pad"
                          r"|[a-z0-9_]+_clock_(tap|root|pad)|gate_buf)")
-KINDS = ["clock tree", "clock gates", "flip-flops", "logic", "banks", "partitions"]
+KINDS = ["clock tree", "clock gates", "flip-flops", "logic", "spares", "banks", "partitions"]
+SPARE_NAMES = re.compile(r"^spare_g[0-9]+_")
 
 
 def classify(instance, cell):
+    if SPARE_NAMES.match(instance):
+        return "spares"
     if cell.startswith("fakeram"):
         return "banks"
     if cell.startswith("xtc_partition"):

@@ -23,6 +23,10 @@ set header {}
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports $SCAN_ENABLE]
   set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+  # spare flops are tied off and on no chain
+  set scan_flops [lmap cell $scan_flops {
+    expr {[string match ${SPARE_PREFIX}* [get_full_name $cell]] ? [continue] : $cell}
+  }]
   set partitions [get_cells -filter "ref_name == $PARTITION_MASTER" *]
   set held [concat [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"] \
               [get_pins -of_objects $partitions -filter "lib_pin_name == $SCAN_ENABLE"]]
