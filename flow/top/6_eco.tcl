@@ -201,6 +201,27 @@ if {![llength $missed]} {
   lassign [lock_unchanged $block $cells] locked put_back
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Repair swaps masters in place, and a swapped cell can come back turned
+  # against its row (S in an N row), which the legalizer leaves and the
+  # placement check fails. Such cells are turned back to the row's sense.
+  set turned 0
+  set flips {R0 MX MX R0 MY R180 R180 MY}
+  set row_orients {}
+  foreach row [$block getRows] { dict set row_orients [[$row getBBox] yMin] [$row getOrient] }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set row_orient [expr {[dict exists $row_orients $y] ? [dict get $row_orients $y] : ""}]
+    set orient [$inst getOrient]
+    set wanted [expr {$row_orient eq "MX" ? {MX R180} : {R0 MY}}]
+    if {$row_orient ne "" && $orient ni $wanted} {
+      $inst setOrient [dict get $flips $orient]
+      $inst setLocation $x $y
+      incr turned
+    }
+  }
+  lappend notes "Cells turned back to their row's sense after legalization: $turned"
   check_placement -verbose
 
   # ROUTE
