@@ -136,7 +136,7 @@ $(PART)/check_floorplan.log: $(PART)/check.sum
 	LEVEL=partition DEF_FILE=$(PART)/4_place.def PLATFORM_DIR=$(PLATFORM_DIR) SPARE_LIST=$(PART)/spares.list \
 	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
 	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
-	@grep -E "tilization|passed|^Spare" $@.run
+	@grep -E "tilization|passed|^Spare|beside" $@.run
 	@mv $@.run $@
 
 $(PART)/check_final.log: $(PART)/check_final.sum
@@ -144,7 +144,7 @@ $(PART)/check_final.log: $(PART)/check_final.sum
 	  SPARE_PLACED_LIST=$(PART)/spares.list SPARE_LIST=$(PART)/spares_final.list \
 	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
 	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
-	@grep -E "tilization|passed|^Spare" $@.run
+	@grep -E "tilization|passed|^Spare|beside" $@.run
 	@mv $@.run $@
 
 # VIEWS FOR THE TOP

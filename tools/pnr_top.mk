@@ -134,7 +134,7 @@ $(TOP)/check_floorplan.log: $(TOP)/check.sum
 	$(TOP_ENV) LEVEL=top DEF_FILE=$(TOP)/4_place.def SPARE_LIST=$(TOP)/spares.list \
 	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
 	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
-	@grep -E "tilization|passed|^Spare" $@.run
+	@grep -E "tilization|passed|^Spare|beside" $@.run
 	@mv $@.run $@
 
 $(TOP)/check_final.log: $(TOP)/check_final.sum
@@ -142,5 +142,5 @@ $(TOP)/check_final.log: $(TOP)/check_final.sum
 	  SPARE_PLACED_LIST=$(TOP)/spares.list SPARE_LIST=$(TOP)/spares_final.list \
 	  openroad -exit -no_init -no_splash -threads 8 flow/check_floorplan.tcl > $@.run 2>&1 \
 	  || { grep -E "^FAIL|Error" $@.run; exit 1; }
-	@grep -E "tilization|passed|^Spare" $@.run
+	@grep -E "tilization|passed|^Spare|beside" $@.run
 	@mv $@.run $@
