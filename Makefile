@@ -163,6 +163,17 @@ pin-order: $(TOP)/final.def
 	$(PYTHON_EXE) flow/pin_order.py $< --output doc/generated/pin_order.rst
 	@cat doc/generated/pin_order.rst
 
+# SPARE TABLES
+# The spare groups of both final layouts, for the integration notes
+SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+.PHONY: spare-tables
+spare-tables: spares-final-partition spares-final-top
+	$(PYTHON_EXE) flow/spare_table.py --list $(PART)/spares_final.list --def $(PART)/final.def \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --output doc/generated/spares_partition.rst
+	$(PYTHON_EXE) flow/spare_table.py --list $(TOP)/spares_final.list --def $(TOP)/final.def \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --output doc/generated/spares_top.rst
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
