@@ -4,7 +4,7 @@ placitas_xtc,bench_older_write_ns,2099.5
 placitas_xtc,bench_run_beam_mpixel_per_s,58.53
 placitas_xtc,bench_window_from_ns,109939
 placitas_xtc,bench_window_to_ns,113011
-placitas_xtc,cell_area_um2,5543.08
+placitas_xtc,cell_area_um2,5768.71
 placitas_xtc,core_area_um2,61817.3
 placitas_xtc,die_area_um2,62925.9
 placitas_xtc,excepted_endpoints,668
@@ -40,7 +40,7 @@ xtc_partition,bench_older_write_ns,2099.5
 xtc_partition,bench_run_beam_mpixel_per_s,58.53
 xtc_partition,bench_window_from_ns,109939
 xtc_partition,bench_window_to_ns,113011
-xtc_partition,cell_area_um2,2774.89
+xtc_partition,cell_area_um2,2842.62
 xtc_partition,core_area_um2,4433.15
 xtc_partition,die_area_um2,4725.45
 xtc_partition,excepted_endpoints,1940
@@ -50,7 +50,7 @@ xtc_partition,max_delays_ns,1.8889
 xtc_partition,period_ns,0.8889
 xtc_partition,power_mw,7.46424
 xtc_partition,setup_slack_ns,0.03021
-xtc_partition,synth_cells,14868
+xtc_partition,synth_cells,15475
 xtc_partition,timed_endpoints,15122
 xtc_partition,wire_length_um,92816.9
 xtc_partition_eco,bench_beam_mpixel_per_s,62.5
