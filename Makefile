@@ -43,10 +43,12 @@ early-top-synth: build/placitas_xtc/synth.v
 	signoff run signoff/placitas_xtc.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_top
 
 # Unconstrained endpoints, constraints that match nothing, illegal placement
-# and unconnected supplies fail the placed partition
-gate-partition: build/xtc_partition/4_place.def
+# and unconnected supplies fail the placed partition. The spare cells that
+# the floorplan check lists are left out, and no other cell.
+gate-partition: build/xtc_partition/4_place.def build/xtc_partition/check_floorplan.log
 	SETTINGS_FILE=flow/partition/settings.tcl DEF_FILE=$< SDC_FILE=constraints/xtc_partition.func.sdc \
 	  GATE_LOG=build/xtc_partition/place_gate PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPARE_LIST=build/xtc_partition/spares.list \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/place_gate.tcl > build/xtc_partition/place_gate.log 2>&1; \
 	  status=$$?; grep -E "^FAIL|place gate" build/xtc_partition/place_gate.log; exit $$status
 

@@ -240,3 +240,18 @@ with 4000 ps each way, 40% of the 10 ns cycle. In ``func`` they get 300 ps
 each way, like the other boundary ports, so that the ends of the chains stay
 near their pins once they are stitched. scan_en is held by case analysis in
 both modes and is not timed.
+
+Spare cells
+-----------
+
+Every input of a spare cell is tied to its group's own tie cells, and the
+clock pins of the spare flip-flops and clock gates are tied low. These cells
+are therefore unclocked in both modes by design, and the constraints leave
+them so. The timing and clock tree checks, the scan check and the placement
+gate leave out exactly the instances named in the level's spare list
+(``spares.list`` of the placed partition, ``spares_final.list`` of each final
+layout), the partition's under each partition instance at the flat level.
+Any other unclocked register or clock pin, unconstrained endpoint or scan
+flop on no chain still fails them. So does a list that is missing or cannot
+be parsed, or that names a cell the layout does not hold, a spare that a
+clock reaches or a spare on a chain.

@@ -57,12 +57,26 @@ foreach name [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   }
 }
 
+# UNCLOCKED CLOCK PINS
+# A register or clock gate that no clock reaches has no insertion to measure
+set clock_pins [all_registers -clock_pins]
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  lappend clock_pins [get_pins [get_full_name $gate]/CLK]
+}
+lassign [unclocked_pins $clock_pins] checked unclocked left_out clocked_spares
+foreach pin [lrange $unclocked 0 9] { lappend failures "unclocked clock pin $pin" }
+foreach pin [lrange $clocked_spares 0 9] { lappend failures "listed spare, but clocked: $pin" }
+if {[llength $unclocked] > 10 || [llength $clocked_spares] > 10} {
+  lappend failures "[llength $unclocked] unclocked clock pins, [llength $clocked_spares] listed spares clocked"
+}
+
 # REPORT
 puts [format "\nClock insertion and skew, %s at %s, ps, scheduled groups aside" $level $corner]
 puts [format "%-10s %-8s %6s %7s %7s %7s %6s %9s %6s  %s" clock registers count min mean max skew insertion skew result]
 foreach row $rows {
   puts [format "%-10s %-8s %6d %7.1f %7.1f %7.1f %6.1f %9s %6s  %s" {*}$row]
 }
+puts "Unclocked clock pins of registers and clock gates: [llength $unclocked] of $checked ($left_out spares left out)"
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures] > 0} {
   puts "FAIL clock insertion and skew"

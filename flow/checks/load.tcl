@@ -54,6 +54,74 @@ if {$level eq "flat"} {
   }
 }
 
+# SPARE CELLS
+# Spare flip-flops and clock gates have their clock pins tied low, so they
+# are unclocked by design. Exactly the instances of the spare lists are left
+# out, the partition's under each of its instances at the flat level. A list
+# that cannot be read or names a cell that the design lacks stops the check.
+set spare_kinds {inv0 inv1 buf dly nand0 nand1 nor0 nor1 aoi21 oai21 ao22 xor xnor dff icg tiehi tielo}
+set spares {}
+set spare_problems {}
+
+proc read_spare_list {variable prefixes} {
+  global spares spare_problems spare_kinds
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    lappend spare_problems "$variable names no spare list"
+    return
+  }
+  set file $::env($variable)
+  if {![file isfile $file] || [catch {open $file} stream]} {
+    lappend spare_problems "cannot read spare list $file"
+    return
+  }
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pattern "^spare_g(\\d\\d)_([join $spare_kinds |])\$"
+  set count 0
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [regexp -all -inline {\S+} $line]
+    lassign $fields instance master group kind
+    if {[llength $fields] != 4 || ![regexp $pattern $instance -> name_group name_kind]
+        || $kind ne $name_kind || ![regexp {^g?([0-9]+)$} $group -> group_number]
+        || [scan $group_number %d] != [scan $name_group %d]} {
+      lappend spare_problems "$file:$number: unparsed line '$line'"
+      continue
+    }
+    incr count
+    foreach prefix $prefixes {
+      set name $prefix$instance
+      set cell [get_cells -quiet $name]
+      if {[dict exists $spares $name]} {
+        lappend spare_problems "$file:$number: $name is listed twice"
+      } elseif {![llength $cell]} {
+        lappend spare_problems "$file:$number: $name is not in the design"
+      } elseif {[get_property $cell ref_name] ne $master} {
+        lappend spare_problems "$file:$number: $name is [get_property $cell ref_name], not $master"
+      } else {
+        dict set spares $name $master
+      }
+    }
+  }
+  set under [expr {[lindex $prefixes 0] eq "" ? "" : " under [join $prefixes {, }]"}]
+  puts "Spare list $file: $count instances$under"
+}
+
+if {$level eq "partition"} {
+  read_spare_list SPARES_PARTITION {{}}
+} else {
+  read_spare_list SPARES_TOP {{}}
+  read_spare_list SPARES_PARTITION [lmap instance $partitions {string cat [get_full_name $instance] /}]
+}
+if {[llength $spare_problems]} {
+  foreach problem [lrange $spare_problems 0 9] { puts "FAIL $problem" }
+  puts "FAIL spare lists: [llength $spare_problems] problems, first: [lindex $spare_problems 0]"
+  exit 1
+}
+
 # CONSTRAINTS
 # Port budgets count from the registers' mean arrival, as after the tree
 set ::clock_tree_built 1
@@ -98,7 +166,7 @@ proc clock_edge_time {clock edge} {
 }
 
 proc register_insertions {clock edge} {
-  global schedule_pins
+  global schedule_pins spares
   set aside {}
   dict for {group pins} $schedule_pins {
     foreach pin $pins { dict set aside [get_full_name $pin] $group }
@@ -109,7 +177,9 @@ proc register_insertions {clock edge} {
   foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
     set name [get_full_name $pin]
     if {[dict exists $aside $name]} continue
-    if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $spares [get_full_name $cell]]} continue
+    if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} continue
     dict set found $name [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
   }
   return $found
@@ -120,4 +190,28 @@ proc summary {values} {
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   return [list [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# UNCLOCKED CLOCK PINS
+# Falling flops are judged on their own edge, because a gate that passes no
+# rising edge still passes the falling one. A listed spare that a clock
+# reaches is returned apart, since it is then no tied-off spare.
+proc unclocked_pins {pins} {
+  global spares
+  set checked 0
+  set unclocked {}
+  set left_out 0
+  set clocked_spares {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set edge [expr {[regexp {^(SDFL|DFFL)} [get_property $cell ref_name]] ? "fall" : "rise"}]
+    set open [expr {[get_property $pin arrival_max_$edge] eq "-INF"}]
+    if {[dict exists $spares [get_full_name $cell]]} {
+      if {$open} { incr left_out } else { lappend clocked_spares [get_full_name $pin] }
+      continue
+    }
+    incr checked
+    if {$open} { lappend unclocked [get_full_name $pin] }
+  }
+  return [list $checked $unclocked $left_out $clocked_spares]
 }

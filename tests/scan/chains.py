@@ -9,6 +9,8 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 CLOCK_PORT = re.compile(r"(^|_)clk\d*$")
 MAX_BUFFERS = 200  # buffers and inverters between one link and the next
+SPARE_KINDS = "inv0 inv1 buf dly nand0 nand1 nor0 nor1 aoi21 oai21 ao22 xor xnor dff icg tiehi tielo".split()
+SPARE_NAME = re.compile(rf"^spare_g(\d\d)_({'|'.join(SPARE_KINDS)})$")
 
 
 # NETLIST READER
@@ -149,6 +151,7 @@ class Flat:
     def __init__(self, modules, top):
         self.modules = modules
         self.cells = {}    # name: (cell type, {pin: net})
+        self.blocks = {}   # module: [instance prefix]
         self.loads = {}    # net: [(instance, pin)]
         self.aliases = {}  # net: its class of joined nets
         self.joins = []
@@ -168,6 +171,7 @@ class Flat:
             full = prefix + name
             if cell in self.modules:
                 inner = self.modules[cell]
+                self.blocks.setdefault(cell, []).append(full + "/")
                 mapping = {}
                 for pin, bits in pins.items():
                     if pin not in inner.ports:
@@ -198,6 +202,43 @@ class Flat:
         for name, (cell, connections) in self.cells.items():
             for pin, net in connections.items():
                 self.loads.setdefault(find(net), []).append((name, pin))
+
+
+# SPARE LISTS
+# One line per spare cell: instance, master, group and kind. Spare
+# flip-flops have SI tied low, so they are on no chain by design.
+def read_spares(path, prefixes, flat, problems):
+    spares = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        problems.append(f"cannot read spare list {path}: {error.strerror}")
+        return spares
+    count = 0
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        match = SPARE_NAME.match(fields[0]) if len(fields) == 4 else None
+        group = re.fullmatch(r"g?(\d+)", fields[2]) if match else None
+        if not group or fields[3] != match[2] or int(group[1]) != int(match[1]):
+            problems.append(f"{path}:{number}: unparsed line '{line.strip()}'")
+            continue
+        count += 1
+        instance, master = fields[0], fields[1]
+        for prefix in prefixes:
+            name = prefix + instance
+            if name in spares:
+                problems.append(f"{path}:{number}: {name} is listed twice")
+            elif name not in flat.cells:
+                problems.append(f"{path}:{number}: {name} is not in the design")
+            elif flat.cells[name][0] != master:
+                problems.append(f"{path}:{number}: {name} is {flat.cells[name][0]}, not {master}")
+            else:
+                spares[name] = master
+    under = f" under {', '.join(prefixes)}" if prefixes != [""] else ""
+    print(f"Spare list {path}: {count} instances{under}")
+    return spares
 
 
 # TRACING
@@ -252,6 +293,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--spares", required=True, help="spare list of the top module's own level")
+    parser.add_argument("--block-spares", nargs=2, action="append", default=[], metavar=("MODULE", "LIST"),
+                        help="spare list applied under every instance of a block")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -264,6 +308,15 @@ def main():
     flat = Flat(modules, args.top)
     inputs = sorted(top.bits("scan_in"), key=lambda bit: int(bit.split("[")[1][:-1]))
     outputs = sorted(top.bits("scan_out"), key=lambda bit: int(bit.split("[")[1][:-1]))
+
+    # SPARES
+    problems = []
+    spares = read_spares(args.spares, [""], flat, problems)
+    for module, path in args.block_spares:
+        if module not in flat.blocks:
+            problems.append(f"no instance of {module} for {path}")
+            continue
+        spares.update(read_spares(path, flat.blocks[module], flat, problems))
 
     # CHAINS
     rows, lengths, inverts, on_chain = [], [], [], set()
@@ -279,15 +332,21 @@ def main():
         inverts.append(inversions % 2)
         rows.append((index, len(flops), inversions, "/".join(sorted(edges)) or "-", error or "traced"))
 
-    flops = [name for name, (cell, _) in flat.cells.items() if SCAN_FLOP.match(cell)]
+    spare_flops = [name for name, (cell, _) in flat.cells.items() if SCAN_FLOP.match(cell) and name in spares]
+    flops = [name for name, (cell, _) in flat.cells.items() if SCAN_FLOP.match(cell) and name not in spares]
     off_chain = [name for name in flops if name not in on_chain]
+    problems += [f"{name} is listed as a spare but is on a chain" for name in spare_flops if name in on_chain]
 
     print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'edge':>9}  trace")
     for index, count, inversions, edges, status in rows:
         print(f"{index:>5} {count:>6} {inversions:>10} {edges:>9}  {status}")
-    print(f"{len(flops)} scan flops, {len(off_chain)} on no chain")
+    print(f"{len(flops)} scan flops, {len(off_chain)} on no chain, {len(spare_flops)} spares left out")
     for name in off_chain[:10]:
         print(f"  on no chain: {name}")
+    if problems:
+        for problem in problems[:10]:
+            print(f"FAIL {problem}")
+        sys.exit(f"FAIL spare lists: {len(problems)} problems, first: {problems[0]}")
 
     # TESTBENCH TABLE
     args.out.mkdir(parents=True, exist_ok=True)
@@ -295,6 +354,7 @@ def main():
         f"localparam int CHAINS = {len(inputs)};\n"
         f"localparam int SCAN_FLOPS = {len(flops)};\n"
         f"localparam int OFF_CHAIN = {len(off_chain)};\n"
+        f"localparam int SPARE_FLOPS = {len(spare_flops)};\n"
         f"localparam int MAX_LENGTH = {max(len(flops), 1)};\n"
         f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n"
         f"localparam bit INVERT [CHAINS] = '{{{', '.join(map(str, inverts))}}};\n")

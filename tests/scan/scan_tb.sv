@@ -95,11 +95,11 @@ module scan_tb;
       end
     end
     if (OFF_CHAIN > 0) begin
-      $display("%0d of %0d scan flops are on no chain", OFF_CHAIN, SCAN_FLOPS);
+      $display("%0d of %0d scan flops are on no chain, %0d spares left out", OFF_CHAIN, SCAN_FLOPS, SPARE_FLOPS);
       failed++;
     end
-    if (failed > 0) $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
-    else $display("SCAN PASS: %0d chains, %0d scan flops", CHAINS, SCAN_FLOPS);
+    if (failed > 0) $error("SCAN FAIL: %0d of %0d chains, %0d spares left out", failed, CHAINS, SPARE_FLOPS);
+    else $display("SCAN PASS: %0d chains, %0d scan flops, %0d spares left out", CHAINS, SCAN_FLOPS, SPARE_FLOPS);
   endfunction
 
 endmodule
