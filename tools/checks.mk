@@ -7,8 +7,13 @@ CHECK_PARTITION_RUN ?= build/signoff/xtc_partition
 CHECK_TOP_RUN ?= build/signoff/placitas_xtc
 CHECK_SDC_DIR ?= constraints
 
+# Spare cells of each level's final layout, which the timing and clock checks leave out. A layout without
+# spares still needs its file, empty.
+CHECK_SPARES_PARTITION ?= build/xtc_partition/spares_final.list
+CHECK_SPARES_TOP ?= build/placitas_xtc/spares_final.list
+
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_RUN=$(CHECK_PARTITION_RUN) TOP_RUN=$(CHECK_TOP_RUN) \
-  CHECK_SDC_DIR=$(CHECK_SDC_DIR)
+  CHECK_SDC_DIR=$(CHECK_SDC_DIR) SPARES_PARTITION=$(CHECK_SPARES_PARTITION) SPARES_TOP=$(CHECK_SPARES_TOP)
 LAYOUT_TOOL := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 TIMING_TOOL := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 

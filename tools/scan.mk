@@ -7,6 +7,12 @@ SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_PARTITION_NETLIST ?= build/signoff/xtc_partition/layout/final.v
 SCAN_TOP_NETLIST ?= build/signoff/placitas_xtc/layout/final.v
 
+# Spare cells of each level's final layout, left out of the chains. The partition's list applies under every
+# partition instance of the top, and a layout without spares still needs its file, empty.
+SCAN_SPARES_PARTITION ?= build/xtc_partition/spares_final.list
+SCAN_SPARES_TOP ?= build/placitas_xtc/spares_final.list
+SCAN_TOP_SPARE_ARGS = --spares $(SCAN_SPARES_TOP) --block-spares xtc_partition $(SCAN_SPARES_PARTITION)
+
 .PHONY: scan-sim scan-sim-partition scan-sim-top
 scan-sim: scan-sim-partition scan-sim-top
 
@@ -32,11 +38,12 @@ $(SCAN_OUT)/models/cells.f:
 	mv $@.new $@
 
 # Trace the chains, then shift. The trace writes the chain table and the DUT instance, and a chain that
-# it cannot follow is failed by the testbench after the shift
+# it cannot follow is failed by the testbench after the shift. $(5) names the spare lists
 define scan_sim
 	rm -rf $(SCAN_OUT)/$(1)/run
 	mkdir -p $(SCAN_OUT)/$(1)/run
-	set -o pipefail; python3 tests/scan/chains.py --top $(2) --out $(SCAN_OUT)/$(1)/run $(3) | tee $(SCAN_OUT)/$(1)/run/chains.txt
+	set -o pipefail; python3 tests/scan/chains.py --top $(2) --out $(SCAN_OUT)/$(1)/run $(5) $(3) \
+	  | tee $(SCAN_OUT)/$(1)/run/chains.txt
 	{ cat $(SCAN_OUT)/models/cells.f; echo $(4) $(3) tests/scan/scan_tb.sv; } | tr ' ' '\n' | sed '/^$$/d' \
 	  > $(SCAN_OUT)/$(1)/run/files.f
 	poppy sim -f $(SCAN_OUT)/$(1)/run/files.f +incdir+$(SCAN_OUT)/$(1)/run --top scan_tb -nospecify \
@@ -49,8 +56,8 @@ define scan_sim
 endef
 
 scan-sim-partition: $(SCAN_OUT)/models/cells.f $(SCAN_PARTITION_NETLIST)
-	$(call scan_sim,partition,xtc_partition,$(SCAN_PARTITION_NETLIST))
+	$(call scan_sim,partition,xtc_partition,$(SCAN_PARTITION_NETLIST),,--spares $(SCAN_SPARES_PARTITION))
 
 # The partitions run as their own final netlist, and the banks as their model
 scan-sim-top: $(SCAN_OUT)/models/cells.f $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
-	$(call scan_sim,top,placitas_xtc,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST),tb/fakeram_256x128.sv)
+	$(call scan_sim,top,placitas_xtc,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST),tb/fakeram_256x128.sv,$(SCAN_TOP_SPARE_ARGS))
