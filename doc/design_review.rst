@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who saw only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. A second reading of the plan added cases C1 to C3,
 a reading of the clock-gating change for release 1.1 added G1 to G6, a
-review of what release 1.1 landed added P1 to P7, and a reading of the plan
-for release 1.3's functional ECO added E1 to E5.
+review of what release 1.1 landed added P1 to P7, a reading of the plan for
+release 1.3's functional ECO added E1 to E5, and a reading of the plan for
+release 1.4's spare cells added S1 to S6.
 Each finding is below with its fix and the test or run that covers it. Bench
 runs are named by their ``+test=`` argument.
 
@@ -152,6 +153,35 @@ E5        The patch's logic is one flip-flop and a few      minor     The ECO's 
           flop, joins three existing nets for its clock,              neighbouring nets. The sign-off check does not count runs/eco-2.rst
           scan and enable, takes fillers out and may add              fillers that are taken out and put back.
           hold buffers or antenna diodes.
+S1        With a spare flip-flop in only some of the        serious   Every group holds a scan flip-flop. The partition's  floorplan check on the placed
+          groups, logic cells lie farther from a spare                groups stand on a 5 by 5 grid, within 15 um of every and final layouts of both
+          register than the distance rule allows, and a fix           logic cell. At the top the groups are within 30 um,  levels (a flip-flop in every
+          that adds a register would need a long wire.                45 um beside the partitions where no group may       group, distance rules);
+                                                                      stand, and the clock gates are placed by a cover of  runs/release-1.4.rst
+                                                                      their own, within 60 um.
+S2        A spare flip-flop with its clock tied low is an   serious   The floorplan check writes the list of spares, and   own checks and the place gate
+          unclocked register, and a tied spare clock gate             flat timing, clock insertion and skew, the scan      on release 1.4's layouts;
+          an unclocked gate. The own timing checks, the               shift check and the place gate leave out exactly the runs/release-1.4.rst
+          clock insertion and skew check, the scan check              listed instances. Each still fails on any other
+          and CI's endpoint check fail on them.                       unclocked register or flop off a chain, on a listed
+                                                                      spare that a clock reaches or that stands on a
+                                                                      chain, and on a list that is missing, unparsed or
+                                                                      names a cell that the layout lacks.
+S3        Made after global placement, the spares would be  serious   The spares are made in the placement stage before    ``bash .ci/run`` (floorplan
+          missing from the placed partition that CI checks,           global placement. The floorplan check fails a layout check and place gate on the
+          so CI would test none of their rules.                       that holds no spare while the settings plan them.    placed partition)
+S4        The plan compared no abstract of the top with     minor     The release record compares both levels' LEF and     runs/release-1.4.rst
+          release 1.3's, so a change of the top's pins                pin-order tables with release 1.3's.
+          would reach chip integration unseen.
+S5        The spares raise the partition's utilization by   minor     The sizing stays at 58.0%. The floorplan check's     floorplan check of the placed
+          about one point, which the sizing does not plan             placement window leaves the spares out, and the      partition; utilization check
+          and the placement window does not allow for.                utilization check of the final layout counts them    of the final layout;
+                                                                      and still accepts only 57 to 65%.                    runs/release-1.4.rst
+S6        Release 1.2's RTL, eco/ and the ECO stage should  none      Not accepted. Release 1.4 is a new base, with the    release records
+          stay in the build, and cells that drive nothing             discard register in its RTL and no ECO. Releases 1.3 runs/release-1.2.rst and
+          should not be allowed.                                      and 1.2 are rebuilt from their own commits (0e558fd, runs/release-1.3.rst
+                                                                      e8a87d8). A spare drives nothing until a fix after
+                                                                      tape-out puts it to use, which is what it is for.
 ========= ================================================= ========= ==================================================== =============================
 
 Also checked and found sound: occupancy of 16 in 18 cycles; LMS capacity of

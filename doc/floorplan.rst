@@ -41,12 +41,20 @@ Rows                                    247 rows of 1,231 sites
 Margin, core to die                     1.08 um (four rows, twenty sites)
 Die                                     68.634 x 68.850 um
 Taps and endcaps                        743 cells, 21.7 um2 (0.5 points)
+Spare cells, from release 1.4           400 cells, 43.0 um2 (1.0 point)
 ======================================= =======================================
 
 Taps are set out from a distance of 25 um, staggered between neighbouring
 rows, with an endcap at both ends of every row. The 743 cells are 494
 endcaps and 249 taps. The farthest cell is 25 um from a tap in its own row,
 inside the kit's 30 um.
+
+The spare cells of release 1.4 stand in 25 groups on a 5 by 5 grid
+(specification, Spare cells). They are left out of the sizing, so the core
+stays sized for 58.0%, and out of the floorplan check's placement window.
+The utilization check of the final layout counts them. Release 1.4's placed
+partition reads 60.3% without the spares and 61.3% with them, and its final
+layout 64.6% with them (partition-route-6).
 
 Pins
 ----
@@ -121,16 +129,14 @@ has two. Each SI takes the previous flop's QN, so the chains invert.
 ====== ================== ====== ==========================================
 Chain  Flops              Count  Order
 ====== ================== ====== ==========================================
-0      pix_clk, rising    1,729  whole core, with the ECO's discard register
+0      pix_clk, rising    1,729  whole core
 1      pix_clk, falling   194    along the south edge
 2      core_clk, rising   865    first half of the core_clk order
 3      core_clk, rising   865    second half of the core_clk order
 ====== ================== ====== ==========================================
 
-Release 1.3's functional ECO adds one flop, u_integrator.discard. It is
-stitched into chain 0 ahead of the chain's flop nearest to it
-(u_set_fifo.g_entry[0].word[255]), on that flop's scan-enable net, so
-chain 0 grows from 1,728 to 1,729 flops and its output becomes inverted.
+The integrator's discard register, in the RTL from release 1.4, is one of
+chain 0's flops. The spare flip-flops are on no chain.
 
 A chain never ends on the first stage of a synchronizer (``meta`` in
 ``sync_cell``). Where the order would end on one, the last other flop is

@@ -693,6 +693,118 @@ Prefix adders written into the LMS engine and the slices were tried for the
 setup margin and taken back, because their wiring crowded the routing
 (runs/top-route-6.rst).
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry groups of spare cells, so that a later
+fix can be made in the metal layers alone. A spare is a kit cell whose
+inputs are tied to its group's own tie cells and whose output is open. It
+has no function, no clock and no place on a scan chain until a fix
+connects it.
+
+Each group holds the same 16 cells, and at the top some groups also hold a
+clock gate:
+
+=============== ====== ====================================================
+Kind            Cells  Function
+=============== ====== ====================================================
+tielo, tiehi    1 each TIELO, TIEHI
+inv0, inv1      2      INV
+buf             1      BUF
+dly             1      HB1xp67_ASAP7_75t_R by name, the kit's delay cell,
+                       which the flow bars from repair
+nand0, nand1    2      NAND2
+nor0, nor1      2      NOR2
+aoi21           1      AOI21
+oai21           1      OAI21
+ao22            1      AO22 or AOI22, whichever the netlist uses more
+xor, xnor       1 each XOR2, XNOR2
+dff             1      SDFH, the design's scan flip-flop (SDFHx1)
+icg             0 or 1 ICG, at the top only
+=============== ====== ====================================================
+
+Each master is chosen by query as the master of its function that the
+level's netlist uses most, in RVT or LVT and never in SLVT. Cells are named
+``spare_g<NN>_<kind>`` and the tie nets ``spare_g<NN>_lo`` and
+``spare_g<NN>_hi``. The masters that each level got are listed in the
+integration notes.
+
+The NOR2 inputs are tied to the group's tie-high and all other inputs to
+its tie-low, the flip-flop's CLK, D, SI and SE and the clock gate's CLK,
+ENA and SE included. A spare NAND2 or NOR2 then has two off transistors in
+series, which keeps its leakage low. The spare flip-flops are on no clock
+tree and in no scan chain.
+
+The groups are made in the placement stage, after the floorplan, the taps
+and the power grid and before global placement. Each group stands in two
+neighbouring rows on free legal sites near its centre, and its cells are
+fixed. The non-sequential spares and the tie nets are dont_touch. The
+flip-flops and clock gates are not, because dont_touch on a sink stops the
+tree builder, and their tied clock pins keep them off the trees instead.
+Repair, the tree builder and legalization neither use, move nor remove a
+spare.
+
+Partition
+~~~~~~~~~
+
+The 25 groups stand on a 5 by 5 grid over the 66.5 um core, at a pitch p
+of about 13.3 um. They hold 400 cells and 43.0 um2, about 1 point of the
+4,433 um2 core. The farthest point of a grid cell lies p/2 + p/2 = p, or
+13.3 um, from its centre in Manhattan distance. Each logic cell must lie
+within 15 um of a spare cell, which leaves 1.7 um for a group that stands
+off its centre because its sites were taken.
+
+Top
+~~~
+
+Logic at the top can stand on any site outside the partitions and banks.
+These sites are sampled on a grid of 2.16 um (eight rows), and group
+centres are chosen on a grid of 4.32 um, away from the macros' 2 um halos,
+the channels between partitions and the hold bands beside the bank pins.
+Centres are chosen greedily, each new one reaching the most points that no
+earlier centre reaches within 28.08 um. A logic cell stands at most 1.08 um
+from a sample point in x and in y, so a reach of 28.08 um puts every logic
+cell within 30.24 um of a centre, and nearer than that to the group's
+nearest cell.
+
+Beside the partitions no group may stand. The channels between them are
+68.85 um long and 11.7 um wide, and the strips at the core's edges are as
+long, so their middle lies some 37 um from the nearest site where a group
+can stand. Points there are reached within 43.2 um from the channels' ends.
+The clock gates go to groups chosen in the same way among the centres, so
+that every point lies within 57.24 um of one.
+
+On the release 1.4 floorplan this gives 58 groups from 6,804 points and
+1,189 candidate centres, 23 of them with a clock gate. The band south of the
+partitions is 5.4 um tall and can only be reached along itself, so it needs
+gates of its own, and more than one group in four holds one. The top holds
+951 spare cells, 105.3 um2 (top-route-9).
+
+The floorplan check measures each logic cell's Manhattan distance to the
+nearest cell of a group and to the nearest spare clock gate. The limits are
+30 um and 60 um, and 45 um to a group for cells beside the partitions.
+
+Checks
+~~~~~~
+
+The floorplan check holds both levels to the following, on the placed and
+on the final layout:
+
+- each group holds each kind once, and at the top at most one clock gate,
+- each input is tied to its own group's tie cell, no other output drives a
+  cell or a port, and no spare is on a clock net or a scan chain,
+- all spares are fixed and outside the placement blockages,
+- the distance rules above,
+- a final layout holds every spare of its placed layout.
+
+The check writes the list of spares that it found. The other checks of the
+project read that list and leave out exactly those instances.
+
+Spare cells are no part of the sizing. The cell counts and areas against
+the estimates in the sizing notes and the floorplan check's placement window
+for the partition (55 to 61% of the core) leave them out. The utilization
+check of the final partition counts them and accepts 57 to 65%.
+
 Timing budget
 -------------
 
