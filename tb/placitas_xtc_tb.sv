@@ -771,10 +771,16 @@ module placitas_xtc_tb;
   endtask
 
   // COEFFICIENT LOADS
+  // Across these eight words every radix-4 digit of a coefficient takes each of its codes. The even
+  // beams of the edge style step through them, one word further at each tap, so that every digit of
+  // every tap is multiplied with each code in some beam.
+  localparam int DIGIT_WORDS[8] = '{1252, -2007, -650, 443, 1740, -1535, -162, 915};
+
   function automatic int coef_pattern(int style, int beam, int tap);
     int k = tap - HALF;
     if (style == STYLE_EDGE && beam % 4 == 1) return 2047;
     if (style == STYLE_EDGE && beam % 4 == 3) return -2048;
+    if (style == STYLE_EDGE) return DIGIT_WORDS[(beam / 2 + tap) % 8];
     if (k == 0) return 1024 + rnd_range(-192, 191);
     if (k == 1 || k == -1) return rnd_range(-160, 159);
     if (k == 2 || k == -2) return rnd_range(-64, 63);
@@ -1413,7 +1419,31 @@ module placitas_xtc_tb;
           check_row(1, g, zone, b);
         end
     reg_check(ADDR_STATUS);
+    offer_choice(zone);
     queue_overflow(zone);
+  endtask
+
+  // Offer choice
+  // Each frame blanks two neighboring beams in every group, and three passes offer the lower beam
+  // after a wrap and the upper one as the first above the pointer. Over sixteen frames every beam
+  // takes both parts, and beam 15 is blanked alone once. LOAD_OPEN holds the swap, so that the frame
+  // after them shows every updated row in its pixels.
+  task automatic offer_choice(int zone);
+    bit [63:0] blank;
+    reg_write(ADDR_STEP, 26);
+    enable(4'hF, 1, 1);
+    for (int f = 0; f < BEAMS; f++) begin
+      blank = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        int low = (f + 4 * g) % BEAMS;
+        blank[g * BEAMS + low] = 1;
+        if (low < BEAMS - 1) blank[g * BEAMS + low + 1] = 1;
+      end
+      run_frame(2, zone, blank, 3, MODE_RANDOM, 0, 40);
+    end
+    enable(4'hF, 1, 0);
+    run_frame(0, zone, 0, 4, MODE_RANDOM, 340);
+    check_counters();
   endtask
 
   // Offer queues overflow
@@ -1830,6 +1860,82 @@ module placitas_xtc_tb;
     check_counters();
 
     overflow_line(zone);
+
+    // One included group's frame start comes late, so the others' heads wait for it. A frame is
+    // lost once they have waited 36 cycles, so a lag of 37.5 cycles loses it and one of 32 does not.
+    late_start(zone, 32.0, 0);
+    late_start(zone, 37.5, 1);
+  endtask
+
+  // Time by which group g's frame start follows the earliest of the others' at the pins, with its
+  // frame shifted by 'cycles'. Every period must be 2 ns. The line trigger places each group at its
+  // first edge at or after the earliest start that is due.
+  function automatic real start_lag(int g, int cycles);
+    realtime due[GROUPS];
+    realtime first = 0;
+    real     offset[GROUPS];
+    real     earliest = 1.0e9;
+    for (int h = 0; h < GROUPS; h++) begin
+      due[h] = pix_edge_at[h] - line_cycle(h) * PIX_PERIOD;
+      if (h == 0 || due[h] < first) first = due[h];
+    end
+    for (int h = 0; h < GROUPS; h++) begin
+      offset[h] = due[h] - first;
+      offset[h] -= PIX_PERIOD * $floor(offset[h] / PIX_PERIOD + 1.0e-6);
+      if (h != g && offset[h] < earliest) earliest = offset[h];
+    end
+    return offset[g] + cycles * PIX_PERIOD - earliest;
+  endfunction
+
+  // One group's frame is shifted so that its first set completes nearest 'target' core_clk cycles
+  // after the earliest of the others'. Every head reaches frame control through the same
+  // synchronizers, so the lag there is within a cycle of that, and the frame is lost from 36 cycles.
+  // The lag is taken again from the model's completion times, and a frame placed more than 1.5
+  // cycles off fails, because it would no longer tell the limit from its neighbors.
+  task automatic late_start(int zone, real target, bit lose);
+    int  id = frame_count;
+    int  late = 0;
+    int  shift = 0;
+    real best = 1.0e9;
+    real lag = 0.0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int n = 8; n < 24; n++) begin
+        real miss = start_lag(g, n) / core_period - target;
+        if (miss < 0.0) miss = -miss;
+        if (miss < best) begin
+          best = miss;
+          late = g;
+          shift = n;
+        end
+      end
+    foreach (model.trace_done[g]) model.trace_done[g].delete();
+    model.trace_frame = id;
+    if (lose) begin
+      model.forbid_frame = id;
+      model.forbid_index = 0;
+    end
+    late_group = late;
+    late_cycles = shift;
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 60);
+    late_group = -1;
+    model.trace_frame = -1;
+
+    for (int g = 0; g < GROUPS; g++)
+      if (g != late && model.trace_done[g].exists(0) && model.trace_done[late].exists(0) &&
+          (model.trace_done[late][0] - model.trace_done[g][0]) / core_period > lag)
+        lag = (model.trace_done[late][0] - model.trace_done[g][0]) / core_period;
+    $display("frame %0d: group %0d starts %0.2f core_clk cycles after the others, %s", id, late, lag,
+             lose ? "lost" : "kept");
+    if (lag < target - 1.5 || lag > target + 1.5)
+      fail($sformatf("group %0d of frame %0d started %0.2f cycles after the others, not %0.1f", late, id,
+                     lag, target));
+    if (lose) begin
+      model.expect_frame_loss();
+      model.member[late] = MEMBER_WAIT;
+    end
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 60);
+    reg_check(ADDR_FRAMES_LOST);
+    reg_check(ADDR_STATUS);
   endtask
 
   // A line past the longest
@@ -2215,8 +2321,15 @@ module placitas_xtc_tb;
     step_limit(zone);
 
     // LMS into saturation, at the block edges and next to partition edges
+    // Beam 5 of every group takes each neighbor tap of its slice to -2048, and beam 7 to 2047. In
+    // these rows every tap has the same coefficient and the nine pixels share a sign, so each update
+    // moves every tap away from the sign of the coefficients.
     reg_write(ADDR_STEP, 0);
     foreach (edge_beams[i]) blank[edge_beams[i]] = 1;
+    for (int g = 0; g < GROUPS; g++) begin
+      blank[g * BEAMS + 5] = 1;
+      blank[g * BEAMS + 7] = 1;
+    end
     run_frame(1, zone, blank, 4, MODE_RANDOM, 340);
     reg_write(ADDR_STEP, 12);
     run_frame(2, zone, blank, 4, MODE_HIGH, 340);
@@ -2224,6 +2337,10 @@ module placitas_xtc_tb;
     foreach (edge_beams[i]) begin
       check_row(0, edge_beams[i] / BEAMS, zone, edge_beams[i] % BEAMS);
       check_row(1, edge_beams[i] / BEAMS, zone, edge_beams[i] % BEAMS);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      check_row(0, g, zone, 5);
+      check_row(0, g, zone, 7);
     end
     run_frame(0, zone, 0, 6, MODE_RANDOM, 340);
 
