@@ -29,3 +29,6 @@ top-trial-10,top,before af3020e,eco,37.7,0,13.1,0,0,,25079,tree builder bounded 
 top-trial-11,top,before af3020e,eco,34.0,0,12.7,0,0,,25079,leaves balanced at the tree and the ECO stage; skew over both levels 40.0 ps after the ECO; one pin over the slew limit at sign-off (rebuffer22290/A 355 ps)
 top-route-8,top,8d0893b,final,34.0,0,12.7,0,0,5543.1,25079,release 1.2: skew over both levels 36.2 ps flat (77.4 in top-route-7); bank group -103.7 to -105.9 ps flat; ECO mends one slew pin; 9.2% over capacity
 eco-2,partition,eaaaad0,final,30.7,0,10.9,0,0,2775.8,17181,release 1.3 functional ECO on partition-route-5: 9 gates and the discard register added and 5 dead gates removed (goals 18 and 5); 182 fillers taken out and put back; 31 nets rerouted (goal 44); chain 0 now 1729 flops; sign-off slack unchanged within 0.002 ps; top-route-8 carried over and merged again
+partition-route-6,partition,e714791,final,29.7,0,10.3,0,0,2842.6,15475,release 1.4: RTL with the discard register; 25 spare groups (400 cells); pins from the frozen table; port nets held after the port buffers (the first layout failed the port rule on pcfg_wdata[1] and [4]); sign-off setup +50.9 ps SS and +29.3 ps FF; hold +9.8 ps
+top-trial-12,top,14281a1,place,-475.0,-146797.7,41.1,,,,25079,first top spares: free area on a 4.32 um grid within 30.24 um (34 groups); 1045 logic cells beyond 30 um and 74 beyond 60 um of a gate; stopped at the floorplan check
+top-route-9,top,1d6f742,final,28.3,0,10.3,0,0,5768.7,25079,release 1.4: 58 spare groups and 23 clock gates (951 cells); cover of every site on a 2.16 um grid within 28.08 um; ECO turns 3 cells back to their rows; sign-off setup +33.6 ps; hold +8.0 ps; drop 1.44%; 91.0 mW
