@@ -101,7 +101,8 @@ bump-sources: build/placitas_xtc/final.def
 # extraction reads 6.5% more wire capacitance (runs/handoff-1.rst).
 HANDOFF_PARTITION := $(addprefix $(HANDOFF)/,xtc_partition.lef xtc_partition_ss.lib xtc_partition_tt.lib xtc_partition_ff.lib)
 HANDOFF_FILES := $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF)/placitas_xtc.lef \
-  $(HANDOFF)/placitas_xtc.gds $(HANDOFF)/placitas_xtc.v $(HANDOFF_PARTITION)
+  $(HANDOFF)/placitas_xtc.gds $(HANDOFF)/placitas_xtc.v $(HANDOFF_PARTITION) \
+  $(HANDOFF)/placitas_xtc_spares.list $(HANDOFF)/xtc_partition_spares.list
 
 # The hand-off folder's constraints must be plain SDC, and its abstract closed
 define handoff_checks
@@ -131,6 +132,15 @@ $(HANDOFF)/placitas_xtc.gds: $(TOP)/final.gds
 $(HANDOFF)/placitas_xtc.v: $(TOP)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The spare lists of both levels' final layouts, for the chip's checks
+$(HANDOFF)/placitas_xtc_spares.list: $(TOP)/check_final.log
+	@mkdir -p $(@D)
+	cp $(TOP)/spares_final.list $@
+
+$(HANDOFF)/xtc_partition_spares.list: $(PART)/check_final.log
+	@mkdir -p $(@D)
+	cp $(PART)/spares_final.list $@
 
 $(HANDOFF)/xtc_partition%: $(PART)/views/xtc_partition%
 	@mkdir -p $(@D)

@@ -8,7 +8,7 @@ set design placitas_xtc
 # Every view of the hand-off must be there, and this session reads only
 # those that time the block at one corner
 set lower [string tolower $corner]
-set views [list $design.gds $design.lef $design.v xtc_partition.lef]
+set views [list $design.gds $design.lef $design.v xtc_partition.lef ${design}_spares.list xtc_partition_spares.list]
 foreach view_corner {ss tt ff} {
   lappend views ${design}_$view_corner.spef xtc_partition_$view_corner.lib
   foreach view_mode {func shift} { lappend views ${design}_${view_mode}_$view_corner.lib }
@@ -46,11 +46,34 @@ foreach line [split $annotation \n] {
 }
 if {$bare} { error "$bare loaded drivers have no parasitics in ${design}_$lower.spef" }
 
+# SPARE CELLS
+# The top's spare flip-flops and clock gates are tied off, so they are
+# unclocked and their SE is held low in both modes. Exactly the listed
+# cells are left out below, and each must be in the netlist.
+set spares {}
+set list_file [open $folder/${design}_spares.list]
+foreach line [split [read $list_file] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 4 || ![regexp {^spare_g[0-9]+_[a-z0-9]+$} [lindex $line 0]]} {
+    error "unparsed line in ${design}_spares.list: $line"
+  }
+  set cell [get_cells -quiet [lindex $line 0]]
+  if {![llength $cell] || [get_property $cell ref_name] ne [lindex $line 1]} {
+    error "listed spare [lindex $line 0] ([lindex $line 1]) is not in $design.v"
+  }
+  dict set spares [lindex $line 0] 1
+}
+close $list_file
+puts "Spare cells listed: [dict size $spares]"
+
 # SCAN MODE
 # The constraints alone set the mode, so every scan flop must read SE at
 # 1 in shift and at 0 in func
 set scan_level [expr {$mode eq "shift" ? 1 : 0}]
-set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+set scan_flops [lmap cell [get_cells -filter "ref_name =~ SDF*" *] {
+  expr {[dict exists $spares [get_full_name $cell]] ? [continue] : $cell}
+}]
+set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 set astray 0
 foreach pin $scan_enables {
   if {[sta::pin_sim_logic_value $pin] ne $scan_level} { incr astray }
@@ -62,11 +85,20 @@ puts "\nScan flops with SE not at $scan_level, mode $mode: $astray of [llength $
 # path, and its figures would pass unseen
 set clock_pins [all_registers -clock_pins]
 set unclocked {}
+set clocked_spares {}
+set left_out 0
 foreach pin $clock_pins {
-  set edge [expr {[regexp {^(SDFL|DFFL)} [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
-  if {[get_property $pin arrival_max_$edge] eq "-INF"} { lappend unclocked [get_full_name $pin] }
+  set cell [get_cells -of_objects $pin]
+  set edge [expr {[regexp {^(SDFL|DFFL)} [get_property $cell ref_name]] ? "fall" : "rise"}]
+  set clocked [expr {[get_property $pin arrival_max_$edge] ne "-INF"}]
+  if {[dict exists $spares [get_full_name $cell]]} {
+    incr left_out
+    if {$clocked} { lappend clocked_spares [get_full_name $pin] }
+  } elseif {!$clocked} {
+    lappend unclocked [get_full_name $pin]
+  }
 }
-puts "Unclocked registers, mode $mode: [llength $unclocked] of [llength $clock_pins]"
+puts "Unclocked registers, mode $mode: [llength $unclocked] of [llength $clock_pins] ($left_out spares left out)"
 foreach pin [lrange $unclocked 0 9] { puts "  $pin" }
 
 # PATHS
@@ -91,3 +123,4 @@ puts "\nread-back $mode $corner [join $figures { }]"
 # VERDICT
 if {![llength $scan_enables] || $astray} { error "$astray of [llength $scan_enables] scan flops not in mode $mode" }
 if {[llength $unclocked]} { error "[llength $unclocked] unclocked registers in mode $mode" }
+if {[llength $clocked_spares]} { error "listed spare, but clocked: [lindex $clocked_spares 0]" }
