@@ -29,6 +29,10 @@ placitas_xtc_{ss,tt,ff}.spef              parasitics of the final layout
 placitas_xtc.{func,shift}.sdc             the constraints of each mode
 xtc_partition.lef,                        the partition's abstract and timing views,
 xtc_partition_{ss,tt,ff}.lib              which the netlist needs
+placitas_xtc_spares.list,                 the spare cells of each level (instance,
+xtc_partition_spares.list                 master, group, kind), which the chip's
+                                          checks of unclocked registers and unloaded
+                                          outputs pass by name
 ========================================= ==============================================
 
 Each timing model is written in a session of its own with one corner loaded,
