@@ -156,6 +156,17 @@ the strip. That pulled the engine's four offer queues and its shared
 multipliers apart, and after the clock tree it missed setup by 241 ps (429 ps
 with the channels blocked), against +12.6 ps for this floorplan.
 
+Spare cells
+-----------
+
+From release 1.4 the placement stage puts 58 spare groups on free sites
+before global placement, out of the macros' halos, the channels and the
+hold bands (specification, "Spare cells"). They cover the whole free area:
+the pair channels, the gaps between the pairs and at the edges, the strip
+over the partitions, the north band and the band along the south edge. The placer
+then spreads the logic around them. The integration notes list each
+group's position and kinds.
+
 Pins
 ----
 
