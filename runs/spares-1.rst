@@ -26,7 +26,9 @@ The distances are the floorplan check's on the final layouts
 (``make spares-final-partition spares-final-top``), the leakage the sum of
 the spare rows of sign-off's per-instance power table. Every placed spare is
 in the final layouts (``Spares placed 400, final 400`` and ``951, final
-951``). The masters are RVT but for the top's AO22x1, XOR2x2 and XNOR2x2,
+951``), and a comparison of the placed and final DEFs' COMPONENTS lines
+found every spare with the same master, location, orientation and FIXED
+status at both levels (0 of 400 and 0 of 951 changed). The masters are RVT but for the top's AO22x1, XOR2x2 and XNOR2x2,
 which its netlist uses most in LVT.
 
 The floorplan check seen to fail
