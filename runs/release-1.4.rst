@@ -85,12 +85,16 @@ cells").
 CI
 --
 
-``bash .ci/run`` on a fresh clone of 298816f (the release's sources with
-run records only added), outside the folder of the locked limits, with an
-empty HOME and ``THREADS=4 SIGNOFF_CORES=3 NUM_CORES=4`` beside the release
-run: 8 passed, 0 failed in 743 s (12 min 23 s). The lock check is not
-applicable there. The placement gate read ``place gate: passed, 25 pins of
-400 spare cells left out``.
+``bash .ci/run`` on fresh clones, outside the folder of the locked limits
+(the lock check is not applicable there), with an empty HOME:
+
+- 298816f (the release's sources with run records added), with
+  ``THREADS=4 SIGNOFF_CORES=3 NUM_CORES=4`` beside the release run: 8
+  passed, 0 failed in 743 s.
+- 286f114 (after the hand-off changes and this record's first form), with
+  the defaults on an idle machine: 8 passed, 0 failed in 543 s (9 min 3 s).
+  The placement gate read ``place gate: passed, 25 pins of 400 spare cells
+  left out``.
 
 Not run here
 ------------
