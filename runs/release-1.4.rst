@@ -55,6 +55,36 @@ figures of those records and of runs/checks-placitas_xtc-6.txt hold for the
 release. The sign-off excerpts are runs/signoff-xtc_partition-6.txt and
 runs/signoff-placitas_xtc-6.txt.
 
+Second run, from a clean clone of 22da33a
+-----------------------------------------
+
+The same commands ran once more from a clean clone of the release commit
+itself, beside the locked limits, so that no step rests on 07691e0:
+``make signoff SIGNOFF_FLAGS=--release THREADS=8``, then
+``make handoff THREADS=4`` and ``make handoff-check THREADS=4``.
+
+============================== =========================================== ==================
+Step                           Verdict                                     Time (UTC)
+============================== =========================================== ==================
+start                          -                                           11:35:07
+final spare check, partition   placed 400, final 400                       11:36:36
+partition, --release           SIGNOFF PASS xtc_partition, 28 passed,      11:52:06
+                               lock and record compared
+final spare check, top         placed 951, final 951                       12:04:37
+top, --release                 SIGNOFF PASS placitas_xtc, 30 passed,       12:53:29
+                               lock, levels and record compared
+own checks                     partition 8, top 3, flat 6 checks PASS;     13:05:18
+                               scan shift 4 and 19 chains; four-state 2
+                               of 2
+``make signoff`` as a whole    exit 0, 90 min 11 s                        13:05:18
+``make handoff``               exit 0                                      13:06:34
+``make handoff-check``         PASS, all 8 figures within 0.01 ps of       13:08:33
+                               sign-off; 58 spares left out
+============================== =========================================== ==================
+
+The final DEFs equal those of the first run and of the working build, byte
+for byte.
+
 Interface against release 1.3
 -----------------------------
 
