@@ -76,7 +76,7 @@ top, --release                 SIGNOFF PASS placitas_xtc, 30 passed,       12:53
 own checks                     partition 8, top 3, flat 6 checks PASS;     13:05:18
                                scan shift 4 and 19 chains; four-state 2
                                of 2
-``make signoff`` as a whole    exit 0, 90 min 11 s                        13:05:18
+``make signoff`` as a whole    exit 0, 90 min 11 s                         13:05:18
 ``make handoff``               exit 0                                      13:06:34
 ``make handoff-check``         PASS, all 8 figures within 0.01 ps of       13:08:33
                                sign-off; 58 spares left out
