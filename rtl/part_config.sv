@@ -164,6 +164,8 @@ module part_config
   // CHECKS
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
                    !(pcfg_start && (request || request_pending)));
+  assert property (@(posedge pix_clk) disable iff (pix_rst_n !== 1'b1)
+                   access |-> $stable({pcfg_we, pcfg_beam, pcfg_wdata}));
 
   // A start held for a second cycle would begin a second access.
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) pcfg_start |=> !pcfg_start);

@@ -1017,6 +1017,7 @@ module placitas_xtc_tb;
       run_frame(0, zone, 0, 6, MODE_RANDOM, 40);
       reg_check(ADDR_STATUS);
     end
+    reset_in_line(zone);
 
     // A pix reset empties both sides of the group's FIFO
     // The group is enabled alone and every set is a frame start, so a set left behind would start
@@ -1077,6 +1078,72 @@ module placitas_xtc_tb;
 
     offset_access_resets(zone);
   endtask
+
+  // A pix reset in the cycle that a pass is decided
+  // Frame control stops passing a group one cycle after its sts_pix_up falls, because the top
+  // registers the level once more, so a pass decided in that cycle still takes the group's head.
+  // A pass is decided in the cycle in which the last head of its set shows (head_shows), and
+  // sts_pix_up falls at the second core_clk edge after the pix_clk edge that takes the group's pix
+  // domain down, which is the third edge after the pin. One group is held a pix_clk cycle behind the
+  // others, so that its heads decide the passes. The line is started so that an edge of the group
+  // under reset lets sts_pix_up fall in the cycle of the decision for set 5, and in the next line for
+  // set 6, whose head is not the first entry of the FIFO. The reset is placed at that edge, and the
+  // pass must carry that group's own set or leave it out.
+  task automatic reset_in_line(int zone);
+    int pace = rnd_range(0, GROUPS - 1);
+    int g = -1;
+    frame_shift[pace] = 1;
+    for (int line = 0; line < 3; line++) begin
+      int      delay = 4;
+      realtime down = 0;
+      realtime best = -1.0;
+      realtime first;
+      realtime period;
+      if (line < 2) begin
+        @(posedge core_clk);
+        first = $realtime;
+        @(posedge core_clk);
+        period = $realtime - first;
+        for (int h = 0; h < GROUPS; h++)
+          for (int d = 4; d < 8; d++) begin
+            realtime margin;
+            realtime at = reset_edge(h, 5 + line, frame_start(d, 8), first, period, margin);
+            if (h != pace && (g < 0 || line == 0 || h == g) && margin > best) begin
+              best = margin;
+              g = h;
+              delay = d;
+              down = at;
+            end
+          end
+        $display("pix reset of group %0d at set %0d of a line paced by group %0d, %0.3f ns inside the cycle",
+                 g, 5 + line, pace, best);
+        if (best < 0.0) fail($sformatf("no edge of group %0d meets the decision of a pass", g));
+      end
+      fork
+        run_frame(0, zone, 0, 10, MODE_RANDOM, 40, 100, 8, delay);
+        if (line < 2) begin
+          #(down - 2.5 * pix_period[g] - $realtime);
+          assert_pix_reset(g);
+          #(40.0);
+          release_pix_reset(g);
+        end
+      join
+      reg_check(ADDR_STATUS);
+    end
+    frame_shift[pace] = 0;
+  endtask
+
+  // The pix_clk edge of group g at which its pix domain must go down for sts_pix_up to fall in the
+  // cycle that decides the pass of set 'set' in a line that starts at 'start', and how far inside
+  // the core_clk cycle that allows it the edge lies
+  function automatic realtime reset_edge(int g, int set, int start, realtime known, realtime period,
+                                         output realtime margin);
+    realtime allowed = head_shows(start, set, known, period) - 2.0 * period;
+    realtime down = pix_edge_at[g] + pix_period[g] * $ceil((allowed - pix_edge_at[g]) / pix_period[g]);
+    margin = down - allowed;
+    if (period - margin < margin) margin = period - margin;
+    return down;
+  endfunction
 
   // Core reset in each cycle of an offset access
   // The access under the reset reaches its partition while the handshake of the one before it is
@@ -1761,6 +1828,7 @@ module placitas_xtc_tb;
       foreach (model.cand[c]) model.cand[c].story = "";
     end
     run_frame(0, zone, 0, 6, MODE_RANDOM, 340);
+    held_by_swap(g, zone);
 
     // Offers of the last sets of a frame around the next frame start
     enable(4'hF, 1);
@@ -1778,6 +1846,109 @@ module placitas_xtc_tb;
     end
     reg_check(ADDR_STATUS);
   endtask
+
+  // A write held in the slice by a swapping frame-start pass, with no flyback after the frame
+  // The write reaches the register file in NEWER, but the slice takes no operation while the pass
+  // waits, and after the swap it waits for EQUAL. The pass starts two cycles after the last frame-start
+  // head shows, so a write that reaches the register file in the cycle that the head shows or in the
+  // two after it is left in the slice. Each step places the frame so that the write arrives there.
+  // The copy must then run outside the flyback, and the write is acknowledged within the bound of the
+  // interface document.
+  task automatic held_by_swap(int g, int zone);
+    realtime bound = 10.0 * REG_PERIOD + 3000.0 * core_period;
+    for (int i = 0; i < 3; i++) begin
+      int      b = rnd_range(0, BEAMS - 1);
+      int      delay;
+      real     offset;
+      realtime issue;
+      realtime first;
+      realtime period;
+      realtime arrival;
+      realtime took = 0;
+      reg_write(coef_addr(0, (g + 1) % GROUPS, zone, b, HALF), rnd_range(700, 1300), 400);
+
+      // The register port raises its request level at the second reg_clk edge after the one that
+      // drives cfg_req, and the register file holds the access three core_clk edges after the first
+      // that samples it.
+      @(posedge reg_clk);
+      issue = $realtime + 4.0 * REG_PERIOD;
+      @(posedge core_clk);
+      first = $realtime;
+      @(posedge core_clk);
+      period = $realtime - first;
+      arrival = next_edge(issue + 2.0 * REG_PERIOD, first, period) + 3.0 * period;
+      for (delay = 4; delay < 40; delay++) begin
+        offset = (arrival - head_shows(frame_start(delay, 8), 0, first, period)) / period;
+        if (offset < 2.5) break;
+      end
+      if (offset >= 2.5) fail("no frame start leaves the write in the slice while the pass waits");
+
+      fork
+        run_frame(0, zone, 0, 3, MODE_RANDOM, 0, 100, 8, delay);
+        begin
+          reg_cycles(4);
+          reg_write(coef_addr(0, g, zone, b, HALF), rnd_range(700, 1300), 400);
+          took = (ack_rise > host_issue) ? ack_rise - host_issue : 400.0 * REG_PERIOD;
+        end
+      join
+      $display("held write, step %0d: arrives %0.0f cycles after the frame-start head shows, acknowledged after %0.1f ns, outcome:%s",
+               i, offset, took, model.cand[0].story);
+      foreach (model.cand[c]) model.cand[c].story = "";
+      if (took > bound) begin
+        fail($sformatf("a write arriving %0.0f cycles after the frame-start head shows took %0.1f ns, over the %0.1f ns bound",
+                       offset, took, bound));
+        flyback(340);
+      end
+      reg_check(coef_addr(1, g, zone, b, HALF));
+    end
+    run_frame(0, zone, 0, 6, MODE_RANDOM, 340);
+    reg_check(ADDR_STATUS);
+  endtask
+
+  // First rising edge of core_clk after t, from a known edge and the period
+  function automatic realtime next_edge(realtime t, realtime known, realtime period);
+    return known + period * ($floor((t - known) / period) + 1.0);
+  endfunction
+
+  // The line cycle at which the frame server starts a frame posted at a rising edge of core_clk with
+  // the given delay and gap. The server takes it at the next falling edge.
+  function automatic int frame_start(int delay, int gap);
+    int latest = 0;
+    for (int h = 0; h < GROUPS; h++) begin
+      int cycle = line_cycle(h) + int'($floor(($realtime + core_high - pix_edge_at[h]) / pix_period[h]));
+      if (cycle > latest) latest = cycle;
+    end
+    return (frame_end_cycle + gap > latest + delay) ? frame_end_cycle + gap : latest + delay;
+  endfunction
+
+  // Rising edge of group g's pix_clk at line cycle 'cycle' of a line that starts at 'start', as
+  // line_trigger places it
+  function automatic realtime line_edge(int g, int start, int cycle);
+    realtime trigger = 0;
+    realtime due;
+    int      ahead = 0;
+    for (int h = 0; h < GROUPS; h++) begin
+      due = pix_edge_at[h] + (start - line_cycle(h)) * pix_period[h];
+      if (h == 0 || due < trigger) trigger = due;
+    end
+    if (trigger > pix_edge_at[g])
+      ahead = int'($ceil((trigger - pix_edge_at[g]) / pix_period[g] - 1.0e-6));
+    return pix_edge_at[g] + (ahead + cycle - start) * pix_period[g];
+  endfunction
+
+  // The core_clk edge from which frame control sees the last included head of set 'set' of a frame
+  // that starts at 'start'. A set is written to its FIFO at the third pix_clk edge after its last
+  // sample, and its head shows at the third core_clk edge after that.
+  function automatic realtime head_shows(int start, int set, realtime known, realtime period);
+    realtime shows = 0;
+    for (int h = 0; h < GROUPS; h++) begin
+      int      cycle = start + 3 + frame_shift[h] + SET_SAMPLES * set + SET_SAMPLES - 1;
+      realtime written = line_edge(h, start, cycle) + 3.0 * pix_period[h];
+      realtime seen = next_edge(written, known, period) + 2.0 * period;
+      if (model.member[h] == MEMBER_IN && seen > shows) shows = seen;
+    end
+    return shows;
+  endfunction
 
   task automatic test_disable();
     int zone = rnd_range(0, 15);
@@ -2491,6 +2662,137 @@ module placitas_xtc_tb;
     run_frame(1, zone, blank, 6, MODE_RANDOM, 320);
     reg_check(ADDR_STATUS);
     check_counters();
+
+    read_across_reset();
+    held_ack_across_reset();
+    dark_write_across_reset();
+  endtask
+
+  // A core reset while the acknowledge of a read crosses to reg_clk
+  // The core carries out a read of ID about 24 ns after the reg_clk edge that drives cfg_req, and
+  // cfg_ack rises at the third reg_clk edge after that, at 50 ns. The reset falls from 20 to 50 ns
+  // after that edge in 2 ns steps, so it meets the read just before the core takes it, while the
+  // acknowledge crosses and as cfg_ack rises. The read must return ID in every step.
+  task automatic read_across_reset();
+    for (int step = 0; step < 16; step++) begin
+      real       delay = 20.0 + 2.0 * step;
+      bit        acked;
+      bit [31:0] rdata;
+      fork
+        raw_transfer(0, ADDR_ID, 0, acked, rdata);
+        begin
+          @(posedge reg_clk);
+          #(delay);
+          assert_core_reset();
+          #(40.0);
+          release_core_reset();
+        end
+      join
+      if (acked && rdata !== ID_VALUE)
+        fail($sformatf("a read of ID with the core reset %0.1f ns after the edge of cfg_req returned %h",
+                       delay, rdata));
+      core_cycles(20);
+    end
+  endtask
+
+  // A core reset while the host holds cfg_req after its acknowledge
+  // The reset falls 0 to 60 ns after the host sees cfg_ack, and the host lowers cfg_req eight to ten
+  // reg_clk cycles after it. cfg_ack must stay high with the data until then, and the read that
+  // follows must return its own register.
+  task automatic held_ack_across_reset();
+    for (int step = 0; step <= 6; step++) begin
+      int n = 0;
+      bit dropped = 0;
+      @(posedge reg_clk);
+      #(REG_DELAY);
+      cfg_we = 0;
+      cfg_addr = ADDR_ID;
+      cfg_wdata = 0;
+      cfg_req = 1;
+      do begin
+        @(negedge reg_clk);
+        n++;
+      end while (cfg_ack !== 1'b1 && n < 20);
+      if (cfg_ack !== 1'b1 || cfg_rdata !== ID_VALUE)
+        fail($sformatf("a read of ID returned %h with cfg_ack %b", cfg_rdata, cfg_ack));
+      fork
+        begin
+          #(10.0 * step);
+          assert_core_reset();
+          #(40.0);
+          release_core_reset();
+        end
+        repeat (8) begin
+          @(negedge reg_clk);
+          if (!dropped && (cfg_ack !== 1'b1 || cfg_rdata !== ID_VALUE)) begin
+            fail($sformatf("cfg_ack %b and cfg_rdata %h while cfg_req is high, with the core reset %0d ns after cfg_ack",
+                           cfg_ack, cfg_rdata, 10 * step));
+            dropped = 1;
+          end
+        end
+      join
+      @(posedge reg_clk);
+      #(REG_DELAY);
+      cfg_req = 0;
+      n = 0;
+      while (cfg_ack !== 1'b0 && n < 60) begin
+        @(negedge reg_clk);
+        n++;
+      end
+      reg_check(ADDR_STEP);
+    end
+  endtask
+
+  // A core reset while a dark offset is written
+  // Every offset of the group is written first. The write under the reset goes to one beam, and the
+  // reset reaches the register file at an edge in each of the five core_clk cycles before the
+  // pix_clk edge that writes the offset, back to the first edge that samples the partition's request,
+  // and in the cycle after it. The register port carries the write out again after the reset. No
+  // other offset of the group may change.
+  task automatic dark_write_across_reset();
+    int        g = rnd_range(0, GROUPS - 1);
+    int        b = rnd_range(1, BEAMS - 1);
+    bit [15:0] addr = ADDR_DARK + g * BEAMS + b;
+    for (int n = 0; n < BEAMS; n++) reg_write(ADDR_DARK + g * BEAMS + n, rnd_range(1, 4095));
+    for (int lead = 4; lead >= -1; lead--) begin
+      bit [31:0] value = rnd_range(1, 4095);
+      bit        acked;
+      bit [31:0] rdata;
+      fork
+        raw_transfer(1, addr, value, acked, rdata);
+        dark_write_reset(g, lead);
+      join
+      if (acked) model.write_ack(addr, value);
+      core_cycles(20);
+    end
+    for (int n = 0; n < BEAMS; n++) reg_check(ADDR_DARK + g * BEAMS + n);
+  endtask
+
+  // The register port raises its request level at the second reg_clk edge after the one that drives
+  // cfg_req. The core samples it through two stages, and the partition's request follows five
+  // core_clk edges after the first, once the register file has loaded the held data and pulsed
+  // pcfg_start. pix_clk samples the request through two stages and writes at the third edge. The
+  // core reset reaches the register file three core_clk edges after the first that samples it, and
+  // here at the edge that comes 'lead' to 'lead' + 1 cycles ahead of the edge that writes.
+  task automatic dark_write_reset(int g, int lead);
+    realtime first;
+    realtime period;
+    realtime sampled;
+    realtime written;
+    realtime reach;
+    repeat (3) @(posedge reg_clk);
+    @(posedge core_clk);
+    first = $realtime;
+    @(posedge core_clk);
+    period = $realtime - first;
+    sampled = pix_edge_at[g] + pix_period[g] *
+              $ceil((first + 5.0 * period - pix_edge_at[g]) / pix_period[g] + 1.0e-6);
+    written = sampled + 2.0 * pix_period[g];
+    reach = next_edge(written - (lead + 1) * period, first, period);
+    #(reach - 3.25 * period - $realtime);
+    assert_core_reset();
+    #(40.0);
+    release_core_reset();
   endtask
 
   // MAIN

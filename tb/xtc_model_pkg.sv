@@ -680,10 +680,11 @@ package xtc_model_pkg;
       shift_ready = 0;
       for (int g = 0; g < GROUPS; g++) if (member[g] == MEMBER_IN) any_in = 1;
 
-      // A pix reset empties the group's FIFO. A pass that started a few cycles into the reset
-      // may still have taken a set from before it.
+      // A pix reset empties the group's FIFO. A pass that frame control decides before it sees the
+      // reset may still take a set from before it. Such a pass starts up to three pix_clk edges
+      // (6 ns) and three core_clk edges after the pin, and t lies half a cycle after the start.
       for (int g = 0; g < GROUPS; g++)
-        if (t > pix_reset_at[g] + 8.0 * core_period)
+        if (t > pix_reset_at[g] + 6.0 + 3.5 * core_period)
           while (fifo[g].size() > 0 && fifo[g][0].done <= pix_reset_at[g]) void'(fifo[g].pop_front());
 
       for (int g = 0; g < GROUPS; g++) begin
