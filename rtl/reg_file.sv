@@ -193,7 +193,8 @@ module reg_file
   // A shadow write waits in OLDER, and every coefficient access waits in RESTORE, without holding
   // coef_busy, so the copy that ends those states can run.
   assign write_ok  = (state == BANK_EQUAL) || (state == BANK_NEWER);
-  assign coef_wait = (access == ST_COEF) && coef_we && !role_active && (state == BANK_OLDER);
+  assign coef_wait = ((access == ST_COEF) || (access == ST_COEF_SLICE)) && coef_we && !role_active
+                     && (state == BANK_OLDER);
   assign coef_busy = ((access == ST_COEF_SLICE) && (coef_we ? write_ok : (state != BANK_RESTORE)))
                      || (access == ST_COEF_ACTIVE);
 
@@ -201,9 +202,6 @@ module reg_file
     if (!rst_n) begin
       group       <= '0;
       role_active <= 1'b0;
-      pcfg_we     <= 1'b0;
-      pcfg_beam   <= '0;
-      pcfg_wdata  <= '0;
       coef_we     <= 1'b0;
       coef_row    <= '0;
       coef_tap    <= '0;
@@ -217,11 +215,19 @@ module reg_file
         coef_tap    <= acc_addr[3:0];
         coef_wdata  <= acc_wdata[COEF_W-1:0];
       end else if (is_dark) begin
-        group      <= acc_addr[5:4];
-        pcfg_we    <= acc_we;
-        pcfg_beam  <= acc_addr[3:0];
-        pcfg_wdata <= acc_wdata[SAMPLE_W-1:0];
+        group <= acc_addr[5:4];
       end
+    end
+  end
+
+  // DARK-OFFSET FIELDS
+  // The partitions sample these in pix_clk until their handshake lets go, which can be after a
+  // core reset, so the reset leaves them alone.
+  always_ff @(posedge start_clk) begin
+    if (acc_start && (access == ST_IDLE) && is_dark) begin
+      pcfg_we    <= acc_we;
+      pcfg_beam  <= acc_addr[3:0];
+      pcfg_wdata <= acc_wdata[SAMPLE_W-1:0];
     end
   end
 

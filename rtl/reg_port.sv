@@ -106,24 +106,19 @@ module reg_port
 
   // HOST HANDSHAKE
   // A request left waiting by a core reset is withdrawn and raised again once the core is back.
+  // An acknowledge given before the reset was seen stays high until the host lowers cfg_req.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      reg_state  <= R_IDLE;
-      req_level  <= 1'b0;
-      hold_we    <= 1'b0;
-      hold_addr  <= '0;
-      hold_wdata <= '0;
-      cfg_ack    <= 1'b0;
-      cfg_rdata  <= '0;
+      reg_state <= R_IDLE;
+      req_level <= 1'b0;
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= '0;
     end else begin
       case (reg_state)
         R_IDLE: begin
           if (req_in && core_up && !ack_seen) begin
-            hold_we    <= we_in;
-            hold_addr  <= addr_in;
-            hold_wdata <= wdata_in;
-            req_level  <= 1'b1;
-            reg_state  <= R_WAIT;
+            req_level <= 1'b1;
+            reg_state <= R_WAIT;
           end
         end
 
@@ -139,11 +134,13 @@ module reg_port
         end
 
         R_ACK: begin
-          if (!req_in || !core_up) begin
+          if (!req_in) begin
             cfg_ack   <= 1'b0;
             cfg_rdata <= 32'd0;
             req_level <= 1'b0;
             reg_state <= R_IDLE;
+          end else if (!core_up) begin
+            req_level <= 1'b0;
           end
         end
 
@@ -151,6 +148,17 @@ module reg_port
           reg_state <= R_IDLE;
         end
       endcase
+    end
+  end
+
+  // HELD REQUEST
+  // The core side takes these under its synchronized request, which can outlast a reg reset, so
+  // the reset leaves them alone.
+  always_ff @(posedge reg_clk) begin
+    if ((reg_state == R_IDLE) && req_in && core_up && !ack_seen) begin
+      hold_we    <= we_in;
+      hold_addr  <= addr_in;
+      hold_wdata <= wdata_in;
     end
   end
 
@@ -215,7 +223,7 @@ module reg_port
 
   clock_gate u_gate_rdata (
     .clk         (core_clk),
-    .enable      (take_rdata || !core_rst_n),
+    .enable      (take_rdata),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
@@ -232,10 +240,10 @@ module reg_port
     end
   end
 
+  // The reg_clk side can still take the read data for an acknowledge that was crossing when a core
+  // reset came, so the reset leaves them alone.
   always_ff @(posedge rdata_clk) begin
-    if (!core_rst_n) begin
-      rdata_hold <= '0;
-    end else if (take_rdata) begin
+    if (take_rdata) begin
       rdata_hold <= acc_rdata;
     end
   end

@@ -68,6 +68,7 @@ module xtc_partition
   logic                           write_rst_stage_n;
   logic                           write_rst_n;
   logic                           read_rst_n;
+  logic                           read_up;           // sts_pix_up, registered as the top does
 
   logic [SAMPLE_W*BEAMS-1:0]      sample_data;
   logic                           sample_valid;
@@ -102,14 +103,24 @@ module xtc_partition
   );
 
   // The FIFO write side is reset two pix_clk cycles after the pix-up flag falls. The read side sees
-  // that flag through its synchronizer first and is already held in reset when the write pointer
-  // returns to zero.
+  // that flag through its synchronizer and one register, within three core_clk cycles, and is
+  // already held in reset when the write pointer returns to zero.
   always_ff @(posedge pix_clk) begin
     write_rst_stage_n <= pix_rst_sync_n && core_rst_pix_n;
     write_rst_n       <= write_rst_stage_n;
   end
 
-  assign read_rst_n = core_rst_sync_n && sts_pix_up;
+  // The read side leaves and enters reset in the cycle that frame control sees the group's pix
+  // domain go up or down, since the top registers the pix-up level once more before frame control.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      read_up <= 1'b0;
+    end else begin
+      read_up <= sts_pix_up;
+    end
+  end
+
+  assign read_rst_n = core_rst_sync_n && read_up;
 
   // PIX DOMAIN
   adc_capture u_adc_capture (
