@@ -132,7 +132,7 @@ reason = "FIFO words, read in core_clk only below the synchronized write pointer
 scheme = "qualified"
 from = ["pcfg_we", "pcfg_beam", "pcfg_wdata"]
 to = ["u_part_config.offsets", "u_part_config.read_hold"]
-reason = "held by the core side from the request until pcfg_done, and taken in pix_clk under the synchronized request"
+reason = "held by the core side, with no reset, from the request until the next access starts, at least 40 ns later after a core reset, by when a running pix_clk has served this one; taken in pix_clk under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
