@@ -69,11 +69,12 @@ Clocks
 core_clk and reg_clk enter from the north edge, each pix_clkG from the south
 edge under its partition. They are asynchronous to each other. The four
 pix_clk sources must run at the same mean frequency, because the set FIFOs
-absorb phase but not a lasting frequency offset. Within the specified 0.1%,
-a line of up to 3,000 sets streams whole. In a longer line the faster
-group's FIFO fills, and the block loses that line as a frame and counts it in
-FRAMES_LOST (specification, "Raster scan"). The scan sequencer should keep
-lines within the longest line, or read FRAMES_LOST after each long line.
+absorb phase but not a lasting frequency offset. Within the specified 0.1%
+and the 12 ns window for the frame starts, a line of up to 2,600 sets streams
+whole. In a longer line the faster group's FIFO fills, and the block loses
+that line as a frame and counts it in FRAMES_LOST (specification, "Raster
+scan"). The scan sequencer should keep lines within the longest line, or
+read FRAMES_LOST after each long line.
 
 The table gives the insertion of each clock port, made by
 ``make clock-insertion`` from the final layout. A time is the rising edge's
@@ -117,7 +118,7 @@ pix_rstG_n    pix_clkG   ``u_pix_reset.u_sync.meta`` of partition G            1
 The resets need no order. Each clears its own domain, and the crossings hold
 what depends on another domain until that domain is out of reset:
 
-- While core_rst_n is low the register port gives no acknowledge. After it
+- While core_rst_n is low the register port holds new requests. After it
   the state is RESTORE, and coefficient accesses wait until the copy ends.
 - A reg_rst_n during an access lets the access in core_clk finish without
   an acknowledge.

@@ -83,19 +83,25 @@ transfer is a four-phase handshake:
 #. The host lowers cfg_req. The block then lowers cfg_ack, and the host may
    start the next transfer once it sees cfg_ack low.
 
-An access takes six to ten reg_clk cycles when the core is free. It waits,
-without acknowledge, while core_clk logic is in reset, while a held condition
-below lasts, and while reg_rst_n is low. Addresses are word addresses.
+An access takes six to ten reg_clk cycles when the core is free, counted from
+the reg_clk edge after which cfg_req is high to the first edge that samples
+cfg_ack high. It waits, without acknowledge, while core_clk logic is in
+reset, while a held condition below lasts, and while reg_rst_n is low. An
+access whose acknowledge is already crossing to reg_clk when core_rst_n falls
+may still be acknowledged, with its data, up to 3 reg_clk cycles after the
+fall, and cfg_ack, once high, stays high until cfg_req falls (or reg_rst_n is
+asserted), across a core reset too. Addresses are word addresses.
 Unlisted addresses read as zero and ignore writes, and are acknowledged.
 Unused bits read as zero.
 
 With every clock running and no reset asserted, an access ends within the
-times below, counted from cfg_req to cfg_ack. The longest is a coefficient
-write in OLDER: it waits for the copy, which then runs in every cycle that
-no pass reads the active bank, also outside the flyback. Passes read the
-active bank 16 cycles in every 18 on average, so the 258 cycles of the copy
-fit in 2,754 cycles at full scan rate even after a frame-start wait has
-queued sets.
+times below, counted in the same way. The longest is a coefficient write in
+OLDER, also one that waited at the slice while a frame-start pass swapped
+the banks. It is held until the copy ends, and the copy then runs in every
+cycle that no pass reads the active bank, also outside the flyback. Passes
+read the active bank 16 cycles in every 18 on average, so the 258 cycles of
+the copy fit in 2,754 cycles at full scan rate even after a frame-start wait
+has queued sets.
 
 ===================================== ====================================================
 Access                                Longest time, clocks running, no reset
@@ -110,7 +116,8 @@ coefficient write in OLDER             10 reg_clk cycles and 3,000 core_clk cycl
 
 A dark-offset access also waits while its group's pix reset is asserted, and
 any access waits while core_rst_n or reg_rst_n is asserted. These waits end
-with the reset.
+with the reset. For these times a reset ends four reg_clk cycles after its
+pin rises.
 
 Registers
 ~~~~~~~~~
@@ -120,26 +127,28 @@ Address         Name         Access Fields (reset value)
 =============== ============ ====== ======================================================
 0x0000          ID           RO     [31:0] 0x58540000 + TAPS
 0x0001          CTRL         RW     [3:0] GROUP_EN (0), [4] LMS_EN (0), [5] LOAD_OPEN (0)
-0x0002          STEP         RW     [5:0] SHIFT (30); a write above 40 stores 40
+0x0002          STEP         RW     [5:0] SHIFT (30); a written word above 40 (all
+                                    32 bits compared) stores 40
 0x0003          STATUS       RO     [1:0] STATE (0 EQUAL, 1 NEWER, 2 OLDER, 3 RESTORE),
                                     [2] ACTIVE (0 bank A, 1 bank B), [7:4] INCLUDED,
                                     [11:8] PIX_UP, [24:16] COPY_ROW
-0x0010          FRAMES_LOST  RC     [15:0] lost frames
-0x0011          LMS_APPLIED  RC     [15:0] updates written
-0x0012          LMS_DROPPED  RC     [15:0] offers dropped
-0x0013          PARITY_ERRS  RC     [15:0] rows read with a parity error
-0x0014          SWAPS        RC     [15:0] bank swaps
+0x0010          FRAMES_LOST  WC     [15:0] lost frames
+0x0011          LMS_APPLIED  WC     [15:0] updates written
+0x0012          LMS_DROPPED  WC     [15:0] offers dropped
+0x0013          PARITY_ERRS  WC     [15:0] rows read with a parity error
+0x0014          SWAPS        WC     [15:0] bank swaps
 0x0100 + n      DARK[n]      RW     [11:0] dark offset of beam n, n = 0 to 63 (0)
 0x8000 + a      COEF         RW     one coefficient, see below
 =============== ============ ====== ======================================================
 
-RC counters saturate at 0xFFFF and are cleared by any write. Every reset
-value above is taken at core reset, except DARK, which group G's pix reset
-clears for beams 16G to 16G+15.
+The counters (WC) saturate at 0xFFFF. A write of any data clears the counter
+written, and a read does not clear it. Every reset value above is taken at
+core reset, except DARK, which group G's pix reset clears for beams 16G to
+16G+15.
 
 STATUS.INCLUDED shows the groups that take part in passes, STATUS.PIX_UP the
 groups whose pix domain is out of reset, and STATUS.COPY_ROW the next row of
-the copy (0 to 256).
+the copy (0 to 256). COPY_ROW is 256 when no copy is due (EQUAL, NEWER).
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~
@@ -160,7 +169,9 @@ A read returns the coefficient in bits [11:0] and its stored parity bit in
 bit [12]. A write takes bits [11:0], writes that coefficient with a correct
 parity bit into the shadow bank, keeps the rest of the row, and makes the
 state NEWER. A write to the active role, or to a tap of TAPS or above, has no
-effect and is acknowledged. A read of a tap of TAPS or above returns zero.
+effect. It is acknowledged without waiting for the copy in OLDER, and waits
+in RESTORE like every coefficient access. The copy may advance by a row while
+such a write is decoded. A read of a tap of TAPS or above returns zero.
 
 Requests that meet
 ------------------

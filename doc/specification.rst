@@ -98,9 +98,9 @@ Tap t occupies bits 13t+11 to 13t, and bit 13t+12 is its even parity bit (the
 13 bits together have an even number of ones). Bits 127 to 13*TAPS are zero
 when written and ignored when read.
 
-A live pass checks the parity of every coefficient that it reads. Each row
-with a parity error adds one to the PARITY_ERRORS counter. The coefficient is
-still used as read.
+A pass checks the parity of the rows that it reads for the groups taking
+part in it. Each such row with a parity error adds one to PARITY_ERRS, and
+its coefficients are still used as read.
 
 Banks and their states
 ----------------------
@@ -149,11 +149,13 @@ Flyback copy
 In OLDER the copy reads one row per cycle from every active bank and writes
 it to the same row of the shadow one cycle later. It runs while
 ``seq_flyback`` is high or a coefficient write waits, in cycles in which no
-pass reads the active bank and the register port uses neither bank. It is never abandoned. A flyback that
-ends first leaves the copy at the row it reached, and the copy resumes there
-at the next flyback. This is exact, because nothing writes the active bank
-and nothing writes the shadow in OLDER. STATUS.COPY_ROW shows the next row to
-be copied.
+pass reads the active bank and the register port uses neither bank. A
+coefficient write without effect (interface document, Coefficient access) is
+not held, but the copy may advance by a row while the write is decoded. The
+copy is never abandoned. A flyback that ends first leaves the copy at the row
+it reached, and the copy resumes there at the next flyback. This is exact,
+because nothing writes the active bank and nothing writes the shadow in
+OLDER. STATUS.COPY_ROW shows the next row to be copied.
 
 The copy of 256 rows takes 258 cycles (229.3 ns). A copy completes in one
 flyback when ``seq_flyback`` is high for at least 258 cycles with no pass
@@ -270,11 +272,35 @@ is popped, because the head flags show a pop one cycle late.
 The frame kind, zone and blank mask of a set are sampled when its pass is
 decided. ``seq_kind``, ``seq_zone`` and ``seq_blank`` are registered at every
 core_clk edge, and a pass that starts in cycle P uses the values that were at
-the pins in cycle P-2. A pass starts between 3 and 40 cycles after the
-pix_clk edge that completes the last of its sets. The scan sequencer must
-therefore hold these inputs from the pix_clk edge that completes a set until
-40 core_clk cycles later; the imaging system holds zone and kind for a whole
-frame. ``seq_flyback`` is registered too and acts two cycles after the pins.
+the pins in cycle P-2. ``seq_flyback`` is registered too and acts two cycles
+after the pins.
+
+A pass starts between 3 and D = 46 core_clk cycles after the pix_clk edge
+that completes the last of its sets. That edge writes the set into its FIFO,
+three rising edges after the edge that launches the set's eighth sample at
+the pins. The head then reaches frame control within 4 cycles, one to the
+next core_clk edge, which takes the write pointer into the first synchronizer
+stage, one each for the second stage and the set_ready register, and one
+more if the first stage resolves late. The set_start register adds a cycle
+to every pass. Each kind of pass starts within its own bound:
+
+- A normal pass starts within 4 + 1 = 5 cycles.
+- A frame-start pass of included groups starts within 4 + 17 + 1 = 22
+  cycles, the join wait included. The slice wait lies inside the join wait.
+- A frame-start pass when no group is included starts within 4 + 35 + 7 =
+  46 cycles, for the head, 35 more cycles until it has been held for 36, and
+  at most 7 for the hold, the slice and set_start.
+- Passes queued behind a late one start 16 cycles apart while their sets
+  complete every 18 cycles, so each starts 2 cycles sooner after its set
+  than the pass before it.
+
+The other 36-cycle rules end in a discard, not in a pass.
+
+Zone, kind and blank mask stay constant for a whole line. The scan sequencer
+changes them only in the flyback, and holds them from before the line's
+first set completes until D core_clk cycles after the pix_clk edge that
+completes the line's last set. D and the two cycles of the input register
+(48 cycles) fit well inside the shortest flyback of 290 cycles.
 
 Raster scan
 -----------
@@ -286,8 +312,8 @@ designed for and the workload run exercises.
 =========================== ================= =======================================
 Figure                      Value             Reason
 =========================== ================= =======================================
-line                        256 sets          16 sets in each of the 16 zones
-                            (4,096 ns)
+line                        256 sets          one zone, kind and blank mask for the
+                            (4,096 ns)        whole line (Frame control)
 flyback                     at least 290      the copy completes in one flyback
                             core_clk cycles   (Flyback copy)
                             (257.8 ns)
@@ -297,10 +323,7 @@ frame mix                   4 imaging,        one learning frame of each kind, s
                             in 6 frames
 pix_clk tolerance           0.1% between      the groups' receivers lock to one
                             any two groups    reference, within this margin
-line start                  within one        every group samples the scan
-                            pix_clk cycle     sequencer's line trigger on its own
-                                              pix_clk
-longest line                3,000 sets        the faster group's FIFO must not
+longest line                2,600 sets        the faster group's FIFO must not
                                               fill; a longer line is lost and
                                               counted (below)
 =========================== ================= =======================================
@@ -311,12 +334,14 @@ Passes follow the slowest group, so the sets that the faster group gains
 stay in its FIFO. The 36-cycle rule of frame control does not bound this,
 because a head's wait starts again at every pass. The FIFO of four sets is
 full once the faster group leads by about 55 ns, three and a half set
-periods, with the pointers' synchronization counted. The bench measured
-this at 0.1%: with release 1.2's integrator pixel errors began at set 3,443
-of the line, and the overflow case of release 1.3 drops its first set at set
-3,418, at a lead of 55.6 ns. We state 3,000 sets (48 ns of lead) as the
-longest line. Since the line trigger starts
-every line afresh, the difference does not add up from line to line.
+periods, with the pointers' synchronization counted. The bench's overflow
+case at 0.1% drops its first set at set 3,418 of a line, at a lead of
+55.6 ns. The frame starts may reach the pins up to 12 ns apart (interface
+document, Top ports), so the faster group may begin a line 12 ns ahead. That
+leaves 43.6 ns for drift, or 2,725 sets at 16 ps a set. We state 2,600 sets
+as the longest line. It ends at a lead of 12 + 41.6 = 53.6 ns, which leaves
+2 ns (125 sets) of margin. Every line starts afresh at its frame start, so
+the lead does not add up from line to line.
 
 Beyond the longest line the faster group's FIFO fills. The set that finds it
 full is dropped, and so is every later set of that group up to its next
@@ -370,8 +395,11 @@ reg_clk    10 ns    control fabric, north edge        300 / 8 ps
 ========== ======== ================================= ===============
 
 All clocks are asynchronous to each other. The four pix_clk sources run at the
-same average frequency. The modes are ``func`` and ``shift``; in ``shift``
-every clock pin runs at 100 MHz and scan_en is 1.
+same average frequency. While group G is disabled, pix_clkG may stop. A
+dark-offset access of group G then waits until the clock runs again, and
+after the clock restarts a pix reset of group G must come before the group
+is enabled. The modes are ``func`` and ``shift``; in ``shift`` every clock
+pin runs at 100 MHz and scan_en is 1.
 
 Resets
 ~~~~~~
@@ -395,8 +423,8 @@ core_rst_n    40 ns    Clears frame control, the register file (groups
                        sides and ends an integrator's discard after a full
                        FIFO. The register port holds requests until it ends.
 reg_rst_n     40 ns    Clears the register port on both sides of its crossing.
-                       An access in progress in core_clk finishes, and its
-                       acknowledge is not given.
+                       An access in progress in core_clk finishes without an
+                       acknowledge, and the next access starts after it.
 pix_rstG_n    40 ns    Clears group G's capture, integrator (with its discard
                        after a full FIFO) and dark offsets, empties its FIFO
                        on both sides and removes it from the included set. The
@@ -411,6 +439,10 @@ cycle to spare in the slowest of them. No port accepts a transfer while the
 logic behind it is in reset: the register port gives no acknowledge while
 core_clk logic is in reset, a dark-offset access waits while its group's pix
 domain is in reset, and a coefficient access waits while the state is RESTORE.
+An access whose acknowledge is already crossing to reg_clk when core_rst_n
+falls may still be acknowledged, with its data, up to 3 reg_clk cycles after
+the fall, and cfg_ack, once high, stays high until cfg_req falls, across a
+core reset too.
 
 Crossings
 ~~~~~~~~~
