@@ -452,10 +452,13 @@ Crossing                     Scheme
 ============================ ====================================================
 set FIFO, pix to core        Gray pointers through two-stage synchronizers; set
                              words read only below the synchronized write pointer
-dark offsets, core to pix    held request and data, request level synchronized,
-                             acknowledge level synchronized back; read data held
+dark offsets, core to pix    held request and data (no reset), request level
+                             synchronized, acknowledge level synchronized back;
+                             read data held
 register port, reg to core   request level synchronized, address and data held
-register port, core to reg   acknowledge level synchronized, read data held
+                             (no reset)
+register port, core to reg   acknowledge level synchronized, read data held (no
+                             reset)
 group enable, core to pix    level synchronizer
 pix reset, pix to core       level synchronizer (sts_pix_up)
 core reset into pix, reg     reset synchronizers
@@ -797,6 +800,18 @@ clock gates at both levels (release 1.1)    power at the workload (5.46 mW and
 LMS engine clock gates (release 1.5)        power report: the ungated engine drew
                                             3.61 mW in release 1.4; no change of
                                             function, port or latency
+copy's wait also for a shadow write held    failing test (swap): no acknowledge
+at the slice across a swap (release 1.6)    without a flyback
+register port read data and held request    failing tests (core_reset): an ID read
+without reset; cfg_ack held until cfg_req   returned 0, and a held request was
+falls across a core reset (release 1.6)     carried out twice
+dark-offset fields without reset            failing assertion (core_reset, resets):
+(release 1.6)                               the fields changed at a pix_clk edge
+                                            that served an access
+FIFO read side reset from pix-up through    failing test (resets): a pass took a
+one register, as frame control sees it      stale set of a group in pix reset;
+(release 1.6)                               one more cycle from a pix reset to
+                                            its FIFO's read side
 =========================================== ======================================
 
 Prefix adders written into the LMS engine and the slices were tried for the

@@ -35,3 +35,5 @@ top-route-9,top,1d6f742,final,28.3,0,10.3,0,0,5768.7,25079,release 1.4: 58 spare
 top-trial-13,top,c39af90,global route,,,,0,,,25070,gated LMS engine: queue slots in columns missed setup by 245.6 ps after the tree (slot data selects hold the round robin's pop); on release 1.4's floorplan 11.7% of the die over routing capacity at global route (release 1.4: 9.2%); 9.5% with the placement guides released before the tree; routing not started on the first two
 partition-route-7,partition,4ca0360,final,30.9,0,10.0,0,0,2827.6,15475,release 1.5: power recovery after repair at the tree stage (1680 cells to RVT; 523 downsized; 84 repair buffers out) and the ECO stage (1425 cells to RVT); sign-off setup +30.5 ps (FF); hold +10.4 ps; 7.377 mW (goal 7.42); first layout failed sign-off's slew check on 411 pins until the step took back moves that break a limit
 top-route-10,top,3d51dee,final,28.1,0,12.1,0,0,5663.1,25070,release 1.5: 15 LMS engine gates; guides released before the tree; recovery at the tree (2952 Vt moves; 4129 downsized; 80 buffers out) and ECO (7238 Vt moves) stages with the scan enable tree kept (the first layout failed sign-off's shift slews on 51 SE pins); 9.4% over routing capacity; sign-off setup +29.9 ps; hold +11.1 ps; 87.33 mW (goal 89.3); drop 1.25%
+partition-route-8,partition,377caa5,final,28.3,0,11.4,0,0,2832.3,15494,release 1.6: FIFO read side reset from sts_pix_up through one register; release 1.5's flow unchanged; recovery at the tree (1503 Vt moves; 565 downsized; 35 buffers out) and ECO (1432 Vt moves); sign-off setup +27.7 ps (FF; ADC capture); hold +11.1 ps; 7.402 mW (goal 7.42)
+top-route-11,top,377caa5,final,28.1,0,13.1,0,0,5602.1,25107,release 1.6: register port and dark-offset fields without reset; acknowledge held until cfg_req falls; copy's wait for a write held at the slice; 8.9% over routing capacity; sign-off setup +27.9 ps; hold +12.1 ps; flat +30.0/+11.1 ps; 86.81 mW (goal 89.3); drop 1.28%

@@ -4,19 +4,19 @@ placitas_xtc,bench_older_write_ns,2099.5
 placitas_xtc,bench_run_beam_mpixel_per_s,58.53
 placitas_xtc,bench_window_from_ns,109939
 placitas_xtc,bench_window_to_ns,113011
-placitas_xtc,cell_area_um2,5663.09
+placitas_xtc,cell_area_um2,5602.06
 placitas_xtc,core_area_um2,61817.3
 placitas_xtc,die_area_um2,62925.9
 placitas_xtc,excepted_endpoints,668
 placitas_xtc,exceptions,16
-placitas_xtc,hold_slack_ns,0.011056
+placitas_xtc,hold_slack_ns,0.012125
 placitas_xtc,max_delays_ns,33.6667
 placitas_xtc,period_ns,0.8889
-placitas_xtc,power_mw,87.3274
-placitas_xtc,setup_slack_ns,0.029905
-placitas_xtc,synth_cells,25070
+placitas_xtc,power_mw,86.8088
+placitas_xtc,setup_slack_ns,0.027909
+placitas_xtc,synth_cells,25107
 placitas_xtc,timed_endpoints,24794
-placitas_xtc,wire_length_um,904303
+placitas_xtc,wire_length_um,888834
 placitas_xtc_eco,bench_beam_mpixel_per_s,62.5
 placitas_xtc_eco,bench_older_write_ns,2099.5
 placitas_xtc_eco,bench_run_beam_mpixel_per_s,58.53
@@ -40,19 +40,19 @@ xtc_partition,bench_older_write_ns,2099.5
 xtc_partition,bench_run_beam_mpixel_per_s,58.53
 xtc_partition,bench_window_from_ns,109939
 xtc_partition,bench_window_to_ns,113011
-xtc_partition,cell_area_um2,2827.56
+xtc_partition,cell_area_um2,2832.27
 xtc_partition,core_area_um2,4433.15
 xtc_partition,die_area_um2,4725.45
 xtc_partition,excepted_endpoints,1940
 xtc_partition,exceptions,8
-xtc_partition,hold_slack_ns,0.010366
+xtc_partition,hold_slack_ns,0.011054
 xtc_partition,max_delays_ns,1.8889
 xtc_partition,period_ns,0.8889
-xtc_partition,power_mw,7.37647
-xtc_partition,setup_slack_ns,0.030535
-xtc_partition,synth_cells,15475
-xtc_partition,timed_endpoints,15126
-xtc_partition,wire_length_um,94114
+xtc_partition,power_mw,7.40203
+xtc_partition,setup_slack_ns,0.027734
+xtc_partition,synth_cells,15494
+xtc_partition,timed_endpoints,15130
+xtc_partition,wire_length_um,93766.3
 xtc_partition_eco,bench_beam_mpixel_per_s,62.5
 xtc_partition_eco,bench_older_write_ns,2099.5
 xtc_partition_eco,bench_run_beam_mpixel_per_s,58.53
