@@ -376,6 +376,26 @@ workload the block draws 87.33 mW
 is 1.25% on VDD and 0.71% on VSS (1.44% and 0.74%) on the same assumed bump
 map (runs/power-1.5.rst).
 
+Release 1.6
+-----------
+
+Release 1.6 mends the register port, the register file and the partition's
+FIFO read side at the crossings where a reset or a swap met an access in
+flight (specification, RTL freeze). Ports, pins, modes, constraints, the
+skew schedule and the spare plan do not change. Both levels are laid out
+again with release 1.5's flow, so every timing view comes from new
+layouts. At the block's pins the worst setup at SS is +27.9 ps (+29.9 ps in
+release 1.5) and the worst hold at FF +12.1 ps (+11.1 ps), in sign-off of
+top-route-11, and flat timing reads +30.0 ps and +11.1 ps. core_clk
+arrives at the registers of both levels from 320.0 to 355.1 ps, 35.2 ps of
+skew (37.6 ps). At the streaming workload the block draws 86.81 mW (87.33
+mW) and each partition 7.402 mW (7.377 mW), and the drop at the top is
+1.28% on VDD and 0.71% on VSS (1.25% and 0.71%) on the same assumed bump
+map. The register port's acknowledge now stays high until cfg_req falls,
+also across a core reset, and may still come, with its data, up to three
+reg_clk cycles after core_rst_n falls (interface, Register port). A line
+streams whole up to 2,600 sets (Clocks above).
+
 What the chip must check
 ------------------------
 
