@@ -125,8 +125,9 @@ P5        Mutants 108 and 109 survived: no run reached a    minor     resets swe
                                                                       the specification does not allow.
 P6        The release run compared no lock, because its     minor     The release clone stands beside the folder that      runs/release-1.2.rst
           clone stood where the lock could not be found.              holds the lock, and no project file names it.
-P7        A line longer than about 3,400 sets at 0.1%       minor     The specification states 3,000 sets as the longest   scratch runs of the bench,
-          drift fills the faster group's FIFO. A set is               line and what happens beyond it. Release 1.3 counts  runs/bench-4.rst; E1 to E5
+P7        A line longer than about 3,400 sets at 0.1%       minor     The specification states the longest line (2,600     scratch runs of the bench,
+          drift fills the faster group's FIFO. A set is               sets with the 12 ns frame-start window) and what     runs/bench-4.rst; E1 to E5
+                                                                      happens beyond it. Release 1.3 counts
           then lost without a count and later passes pair             the overflow as a lost frame, as a functional ECO
           sets n and n+1 until the next frame start.                  (E1 to E5).
 E1        make signoff rebuilds release 1.2, whose top GDS  serious   The top's GDS is merged again with the ECO'd         top ECO sign-off (levels,
