@@ -55,10 +55,11 @@ the top's spare table (the most used NAND2 master is now LVT and the most
 used AO22 and XNOR2 masters RVT, so the spares' masters follow) and the
 layout pictures under runs/.
 
-The partition's bench took 45 s in the working run and 46 s in CI, with
-layouts and sign-off runs beside it, over the command's guide of 40 s for
-all runs together; the command notes it and the check passes. On a quiet
-machine the twelve runs took 33 to 37 s.
+The sign-off command's bench read 45 s in the working run's partition
+check and 46 and 53 s in the two CI runs, with other checks beside it, over
+the command's guide of 40 s for all runs together; the command notes it and
+the check passes. On a quiet machine the twelve runs took 33 to 37 s one
+after another.
 
 Interface against release 1.5
 -----------------------------
@@ -89,4 +90,5 @@ CI
 
 ``bash .ci/run`` on a fresh clone of a428ed9, outside the folder of the
 locked limits, with an empty HOME and ``THREADS=4``, beside the release
-run: 8 passed, 0 failed, with 719 s in its steps.
+run: 8 passed, 0 failed, with 719 s in its steps. The same on a fresh
+clone of efa3479, alone: 8 passed, 0 failed, with 705 s in its steps.
