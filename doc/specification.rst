@@ -162,8 +162,11 @@ flyback when ``seq_flyback`` is high for at least 258 cycles with no pass
 running and no register access to a bank. Passes of the frame's last sets
 that start during the flyback add 16 cycles each. The minimum flyback for a
 copy in one flyback is therefore 258 + 16 n cycles, where n is the number of
-sets still in flight when the flyback starts (two at most), or 290 cycles
-(257.8 ns) in the worst case.
+sets still in flight when the flyback starts (two at most while the included
+set stays the same), or 290 cycles (257.8 ns) in the worst case. After a
+group leaves late in a long line, up to four sets that waited for it can
+still be in flight, and a copy that a 290-cycle flyback leaves unfinished
+ends in the next flyback.
 
 LMS update
 ----------
@@ -275,7 +278,7 @@ core_clk edge, and a pass that starts in cycle P uses the values that were at
 the pins in cycle P-2. ``seq_flyback`` is registered too and acts two cycles
 after the pins.
 
-A pass starts between 3 and D = 46 core_clk cycles after the pix_clk edge
+A pass starts between 3 and L = 66 core_clk cycles after the pix_clk edge
 that completes the last of its sets. That edge writes the set into its FIFO,
 three rising edges after the edge that launches the set's eighth sample at
 the pins. The head then reaches frame control within 4 cycles, one to the
@@ -290,17 +293,22 @@ to every pass. Each kind of pass starts within its own bound:
 - A frame-start pass when no group is included starts within 4 + 35 + 7 =
   46 cycles, for the head, 35 more cycles until it has been held for 36, and
   at most 7 for the hold, the slice and set_start.
+- A pass whose sets waited behind a group that leaves starts within 4 + 1
+  cycles plus their lead on that group. The lead is at most the 12 ns
+  frame-start window and the drift of the longest line (Raster scan),
+  53.6 ns or 61 cycles, so such a pass starts within 66 cycles.
 - Passes queued behind a late one start 16 cycles apart while their sets
   complete every 18 cycles, so each starts 2 cycles sooner after its set
   than the pass before it.
 
-The other 36-cycle rules end in a discard, not in a pass.
+The bounds for normal and queued passes hold while the included set stays
+the same. The other 36-cycle rules end in a discard, not in a pass.
 
 Zone, kind and blank mask stay constant for a whole line. The scan sequencer
 changes them only in the flyback, and holds them from before the line's
-first set completes until D core_clk cycles after the pix_clk edge that
-completes the line's last set. D and the two cycles of the input register
-(48 cycles) fit well inside the shortest flyback of 290 cycles.
+first set completes until L core_clk cycles after the pix_clk edge that
+completes the line's last set. L and the two cycles of the input register
+(68 cycles) fit well inside the shortest flyback of 290 cycles.
 
 Raster scan
 -----------
