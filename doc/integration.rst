@@ -122,7 +122,8 @@ what depends on another domain until that domain is out of reset:
   the state is RESTORE, and coefficient accesses wait until the copy ends.
 - A reg_rst_n during an access lets the access in core_clk finish without
   an acknowledge.
-- After pix_rstG_n, group G rejoins at its next frame start, and a
+- After pix_rstG_n, group G rejoins at the first frame start launched by
+  the fourth or a later rising edge of pix_clkG (interface, Top ports), and a
   dark-offset access of that group waits while its reset is low.
 
 Port budgets

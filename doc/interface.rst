@@ -54,6 +54,13 @@ The four groups' frame starts must reach the pins within 12 ns of each other.
 With the crossing's uncertainty of two core_clk cycles, their frame-start sets
 then reach frame control within 17 cycles of each other, so a group that
 rejoins after its reset or enable does so at the first frame start.
+After pix_rstG_n rises, group G takes a frame start whose adc_sof is
+launched by the fourth or a later rising edge of pix_clkG. The release
+passes the two stages of the pix reset synchronizer and the two registers of
+the FIFO write-side reset, one edge more if the synchronizer's first stage
+resolves late, and adc_sof reaches the integrator two edges after the edge
+that launches it. A frame start launched earlier may be missed, and the group
+then joins at the next one.
 
 Chains 4G to 4G+3 run through partition G (pix rising, pix falling, core,
 core), chains 16 and 17 through the top's core_clk registers and chain 18

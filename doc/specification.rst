@@ -323,8 +323,8 @@ Figure                      Value             Reason
 line                        256 sets          one zone, kind and blank mask for the
                             (4,096 ns)        whole line (Frame control)
 flyback                     at least 290      the copy completes in one flyback
-                            core_clk cycles   (Flyback copy)
-                            (257.8 ns)
+                            core_clk cycles   while the included set stays the
+                            (257.8 ns)        same (Flyback copy)
 frame mix                   4 imaging,        one learning frame of each kind, so
                             1 blanked and     the shadow bank is NEWER by the next
                             1 calibration     frame start
@@ -437,7 +437,9 @@ pix_rstG_n    40 ns    Clears group G's capture, integrator (with its discard
                        after a full FIFO) and dark offsets, empties its FIFO
                        on both sides and removes it from the included set. The
                        other groups go on unchanged. The group joins again at
-                       a frame start.
+                       the first frame start launched by the fourth or a later
+                       pix_clkG edge after the pin rises (interface document,
+                       Top ports).
 ============= ======== =========================================================
 
 40 ns is four reg_clk cycles, 20 pix_clk cycles and 45 core_clk cycles. It
